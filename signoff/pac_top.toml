@@ -1,0 +1,2 @@
+include = "signoff/pac_top.limits.toml"
+design = "design.json"
