@@ -1,0 +1,145 @@
+=============
+Design Review
+=============
+
+The plan was reviewed before any design work, from the requirements and the plan alone. Each finding
+was shown with a concrete failing case, and the plan was fixed before the RTL was written. Rows R1 to
+R12 are the review's findings. Rows S1 to S3 were raised after those fixes had been folded into the
+specification. Runs named in the last column are testbench runs, selected with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Hit A to line X (slot 17, clean) matches at cycle 3. Miss C to line Y on the same slot matches
+       at cycle 5, finds the slot clean and refills it. A writes at cycle 6 and completes, and Y's fill
+       then overwrites A's result.
+     - high
+     - Atomics are ordered per slot. A miss waits until no older atomic of its slot is in the pipeline,
+       and the dirty bit is set at match.
+     - ``slot``, ``random`` (two lines on one slot, hit then miss at every spacing from 1 to 6 issue
+       slots), pipeline model check
+   * - R2
+     - A (quarter 0) and B (quarter 1) of one line follow each other, and B takes A's quarter-0 result
+       as its old value. Or A misses on a cold line and B takes A's result before A's fill exists.
+     - high
+     - A result is forwarded only to an atomic on the same line and quarter, issued two cycles later.
+       An atomic behind a parked one parks too and replays in order.
+     - ``same_line`` (every quarter pair, cold and warm lines), ``random``, pipeline model check
+   * - R3
+     - Old-epoch A misses and a flush starts. New-epoch hits take all 16 completion entries, and A finds
+       none when its fill arrives, while those entries wait for the flush that waits for A. Reporting
+       drained on clean lines alone would instead acknowledge the flush before A is written.
+     - high
+     - Each slice counts its old-epoch atomics in flight and reports drained only when the count is
+       zero and the last write-back beat is sent. Old-epoch completions are never held, and held ones
+       have a queue of their own (R12).
+     - ``flush`` (pending miss with a long fill latency under new-epoch traffic), protocol model check
+   * - R4
+     - A completes on X, then X is written back and its slot refilled. The plan treated a write accepted
+       by the controller as not yet persistent, so a power loss before the next flush loses A.
+     - high
+     - The controllers' write queues are in the persistence domain. A written-back line is durable once
+       its last beat is sent, and only then is its slot refilled. A global flush has the controllers
+       write their queues to the media.
+     - assertion in every run that no slot is refilled before its victim's last beat, ``flush``,
+       ``powerfail``, protocol model check
+   * - R5
+     - A reads at cycle c and writes at c+3, B reads at c+2 and writes at c+5. A fill that takes c+4
+       delays C by one cycle, so C reads at c+5, on top of B's write to the single-port macro.
+     - high
+     - A fill write or victim read takes a whole issue slot, which frees a read cycle and a write cycle
+       in all four quarter macros.
+     - assertion in every run that no SRAM sees two accesses in one cycle, ``same_line`` and
+       ``workload`` with fills and write-backs under a same-quarter stream
+   * - R6
+     - A completes on X, which stays dirty in slot 17. ``rst_n`` clears the directory, and the next
+       atomic on X refills the old value from DRAM. A's result is gone.
+     - high
+     - Core reset contract. The system stops the link and completes a global flush before it asserts
+       ``rst_n``. A reset in mid-traffic loses dirty lines and atomics in flight, and the block restarts
+       from what the controllers hold.
+     - ``reset_core`` (memory model reverts to the controllers' content), ``powerfail``
+   * - R7
+     - Line L is dirty in epoch 0 and a new-epoch atomic writes it before the drain reaches it. Either
+       the drain skips L and the flush is acknowledged without the old data, or a write made after the
+       drain read L is marked clean and dropped.
+     - high
+     - A line keeps the oldest epoch of its unwritten data. A write-back clears the dirty bit only if no
+       atomic wrote the line after the write-back read it.
+     - ``flush`` (new-epoch atomics to lines being drained, at each offset around the drain read),
+       pipeline model check
+   * - R8
+     - ``hresetn`` rises after edge H0 and the first NONSEQ is sampled at H1, while a two-flop
+       synchronizer still holds the slave in reset. The data phase ends OKAY and nothing is done.
+     - high
+     - ``hresetn`` is used directly as a synchronous reset on ``hclk``, since AHB-Lite releases it in
+       step with ``hclk``.
+     - ``reset_fabric``, ``reset_core``, ``ahb`` (an access in the first cycle after each reset),
+       ``reset_min``
+   * - R9
+     - As scan flip-flops (0.3645 um2 each), 13,600 flip-flops take about 4,960 um2. With the other
+       logic and the SRAM hold buffers the cells take about 6,360 um2, so an outline of 116 by 186 um
+       starts at 65% instead of 53%.
+     - high
+     - The outline is derived from the area after the scan swap, hold buffers included. That gives about
+       129 by 206 um and a die of about 586 by 462 um, both plan figures from the estimate.
+     - floorplan check in CI, utilization recorded at the first synthesis
+   * - R10
+     - With one source point per bump, the top's drop alone comes to about 3.3%, above the whole 2.4%
+       allowed at the workload's power.
+     - high
+     - Each bump is a pad fed at points spread over its footprint. The shares are set to 0.4% for the
+       slice and 2.0% for the top.
+     - IR analysis at both levels on the first routed grid, before the grid plan is frozen
+   * - R11
+     - The SRAM models already charge 2.55 mW per macro. Adding the full 3.0 mW gives 5.55 mW, which is
+       about 122 mW too much over 48 macros.
+     - medium
+     - Only 0.45 mW is added to each 256x128 macro and nothing to the 256x64. SRAM clocks are never
+       gated, which keeps the models' clock-edge energy in every cycle.
+     - IR analysis at both levels (power per macro of the workload run, at least 3.0 and 1.8 mW),
+       floorplan check in CI (no SRAM clock pin behind a clock gate)
+   * - R12
+     - A drain of up to 512 cycles, at one request every 8 cycles per slice, fills 16 full-width held
+       completions by cycle 128 and stalls the link for the rest of the flush.
+     - medium
+     - Held completions are compact entries (tag, status, size, offset and undo-log index), 64 per
+       slice, rebuilt from the undo log's old value on release.
+     - ``flush`` under the workload's traffic, reporting the stall cycles during a flush against the
+       bound in the specification
+   * - S1
+     - No sequence is given for a power failure. A system that asserts ``rst_n`` or drops power as soon
+       as it detects the failure loses results whose completions were already returned.
+     - high
+     - Power-fail sequence. Hold-up power keeps the block, its clocks and the controllers running until
+       a forced flush is acknowledged and, if wanted, the log is read out. Only then may power or
+       ``rst_n`` fall.
+     - ``powerfail`` (flush, then core reset, with no loss)
+   * - S2
+     - Slice 0 is stalled with old-epoch requests still queued in the top when a flush arrives. Slice 1
+       reports drained before an old-epoch miss for it, queued behind slice 0's requests, has even
+       reached it, and ``flush_ack`` rises before that miss is written.
+     - high
+     - The flush marker travels in the request stream to every slice, behind every old-epoch request.
+       A slice reports drained only after it has taken the marker and drained.
+     - ``flush`` (slice 0 stalled, an old-epoch miss to slice 1 in the marker window), protocol model
+       check
+   * - S3
+     - With ordering per line, a miss M to line X on slot s waits for its slot to be free of atomics in
+       flight. Hits to line Y on slot s every two cycles keep it busy, so M never completes.
+     - high
+     - Ordering per slot. Atomics that arrive after a parked atomic of their slot park behind it, the
+       miss owns the slot's fill, and parked atomics replay ahead of the ingress queue.
+     - ``slot`` (completion within the bound of the interface specification), pipeline model check
+
+What the model checks add
+=========================
+
+The model-check results are recorded in the specification, section Model checks.

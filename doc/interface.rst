@@ -1,0 +1,425 @@
+=====================================
+Persistent Atomic Completer Interface
+=====================================
+
+The completer has one request link and one completion link toward the CXL transaction layer, a
+four-phase flush handshake, one memory link and one flush handshake per DRAM controller, and an AHB-Lite
+register slave. This document gives the ports and registers of the top level ``pac_top`` and of the
+slice ``pac_slice``, and what is seen at them. The design itself is explained in the specification.
+
+Unless stated otherwise, every signal is active high and is sampled at the rising edge of its clock,
+and a valid/ready transfer happens at each edge at which both are high.
+
+Addresses
+=========
+
+Addresses are 40-bit byte addresses. Data is little-endian, with byte *k* of a line in bits
+[8k+7:8k] of the line.
+
+=======================  ==================  ==========================================================
+Field                    Bits                Meaning
+=======================  ==================  ==========================================================
+Line                     ``addr[39:6]``      64-byte line
+Quarter                  ``addr[5:4]``       128-bit quarter of the line, bytes 16q to 16q+15
+Word                     ``addr[3:2]``       32-bit word within the quarter
+Slice                    ``addr[8:6]``       slice that owns the line
+Slice line               ``addr[39:9]``      31-bit line address within a slice and on its memory link
+Slot                     ``addr[16:9]``      write-buffer slot within the slice
+Tag                      ``addr[39:17]``     23-bit directory tag
+=======================  ==================  ==========================================================
+
+Top ports
+=========
+
+=========================  ====  =====  =====  ===========================================================
+Port                       Dir   Width  Clock  Meaning
+=========================  ====  =====  =====  ===========================================================
+``clk``                    in    1             core clock, 1.111 ns
+``rst_n``                  in    1             core reset, active low, asserted asynchronously
+``req_valid``              in    1      clk    request valid
+``req_ready``              out   1      clk    request ready, a register output
+``req_data``               in    320    clk    request, see section Request link
+``cpl_valid``              out   1      clk    completion valid, a register output
+``cpl_ready``              in    1      clk    completion ready
+``cpl_data``               out   150    clk    completion, see section Completion link
+``flush_req``              in    1      clk    global persistent flush request
+``flush_ack``              out   1      clk    global persistent flush acknowledge
+``mem<i>_rd_valid``        out   1      clk    fill request for slice *i*
+``mem<i>_rd_line``         out   31     clk    line of the fill request
+``mem<i>_rd_credit``       in    1      clk    one read credit returned
+``mem<i>_fill_valid``      in    1      clk    fill beat
+``mem<i>_fill_data``       in    256    clk    fill beat data
+``mem<i>_wr_valid``        out   1      clk    write-back beat
+``mem<i>_wr_line``         out   31     clk    line of the write-back
+``mem<i>_wr_data``         out   256    clk    write-back beat data
+``mem<i>_wr_last``         out   1      clk    second beat of a write-back
+``mem<i>_wr_credit``       in    1      clk    one write credit returned
+``mem<i>_flush_req``       out   1      clk    controller flush request
+``mem<i>_flush_ack``       in    1      clk    controller flush acknowledge
+``hclk``                   in    1             AHB-Lite clock, 4.0 ns, asynchronous to ``clk``
+``hresetn``                in    1      hclk   AHB-Lite reset, active low, synchronous
+``ahb_hsel``               in    1      hclk   slave select
+``ahb_haddr``              in    8      hclk   byte address
+``ahb_htrans``             in    2      hclk   transfer type
+``ahb_hwrite``             in    1      hclk   write
+``ahb_hsize``              in    3      hclk   transfer size
+``ahb_hwdata``             in    32     hclk   write data
+``ahb_hready``             in    1      hclk   previous transfer done on the bus
+``ahb_hreadyout``          out   1      hclk   this slave's transfer done
+``ahb_hresp``              out   1      hclk   0 OKAY, 1 ERROR
+``ahb_hrdata``             out   32     hclk   read data
+``scan_en``                in    1             scan shift enable
+``scan_in``                in    35            scan chain inputs
+``scan_out``               out   35            scan chain outputs
+=========================  ====  =====  =====  ===========================================================
+
+The memory ports exist for *i* from 0 to 7. ``mem0_`` to ``mem3_`` are on the north edge and
+``mem4_`` to ``mem7_`` on the south edge. Scan chain 4i+k is chain *k* of slice *i*, chains 32 and 33
+are the top's on ``clk``, and chain 34 is the top's on ``hclk``.
+
+Request link
+============
+
+=============  ===========================================================================
+Bits           Field
+=============  ===========================================================================
+[39:0]         ``addr``
+[295:40]       ``operand[255:0]``
+[297:296]      opcode: 0 FetchAdd, 1 Swap, 2 CAS, 3 reserved
+[299:298]      size: 0 for 32 bits, 1 for 64 bits, 2 for 128 bits, 3 reserved
+[315:300]      ``tag[15:0]``
+[319:316]      reserved, not read
+=============  ===========================================================================
+
+With *S* the operand size in bits, the atomic works on the following part of the quarter: word
+*w* = ``addr[3:2]`` (bits [32w+31:32w]) for 32 bits, half *h* = ``addr[3]`` (bits [64h+63:64h]) for
+64 bits, and the whole quarter for 128 bits. The old value *old* is that part before the atomic.
+
+=========  ===========  ===================================================================
+Opcode     Sizes        New value
+=========  ===========  ===================================================================
+FetchAdd   32, 64       *old* + ``operand[S-1:0]``, modulo 2\ :sup:`S`
+Swap       32, 64       ``operand[S-1:0]``
+CAS        32, 64, 128  ``operand[128+S-1:128]`` if *old* equals ``operand[S-1:0]``, else *old*
+=========  ===========  ===================================================================
+
+Every atomic returns *old*, including a CAS that fails its compare.
+
+A request is malformed when its opcode is 3, its size is 3, it is a 128-bit FetchAdd or Swap, or its
+address is not aligned to its size (``addr[1:0]``, ``addr[2:0]`` or ``addr[3:0]`` not zero for 32, 64
+or 128 bits). A malformed request does not access memory and writes no log entry. Its completion has
+status UR, data 0, ``cas_match`` 0, and the tag and size field as received.
+
+Completion link
+===============
+
+=============  ===========================================================================
+Bits           Field
+=============  ===========================================================================
+[127:0]        data: *old*, zero-extended from *S* bits
+[143:128]      tag
+[146:144]      status: 3'b000 SC (success), 3'b001 UR (malformed), no other value is sent
+[148:147]      size field as requested
+[149]          ``cas_match``: 1 when a CAS found *old* equal to the compare value
+=============  ===========================================================================
+
+Completions of different slices may come in any order. Within a slice they leave in the order in which
+the atomics executed. Atomics to one slot (and therefore to one line or one quarter) execute in
+arrival order, while the order across slots is free. The block does not interpret tags. A tag that
+is reused gets one completion per request.
+
+The latency of a request is counted in ``clk`` edges, from the edge at which it is transferred on the
+request link to the first edge at which ``cpl_valid`` is high with its completion. An isolated hit, with
+``cpl_ready`` high, has a latency of 10 or 11 cycles, depending on the issue phase, and never more
+than 12.
+
+Flush handshake
+===============
+
+``flush_req`` and ``flush_ack`` form a four-phase handshake. The host raises ``flush_req``, the block
+raises ``flush_ack``, the host lowers ``flush_req`` and the block lowers ``flush_ack``. The host must
+not raise ``flush_req`` again until ``flush_ack`` is low, so only one flush is pending at a time.
+
+The epoch advances at the first edge at which the block samples ``flush_req`` high with no flush
+pending. A request transferred at that edge or earlier belongs to the old epoch, and one transferred
+later belongs to the new epoch. The epoch number counts these advances from the core reset, modulo 256.
+
+``flush_ack`` rises only when all of the following hold:
+
+* every old-epoch atomic has been executed and written,
+* every line that holds old-epoch data has been written back to its controller (last beat sent),
+* all eight controllers have acknowledged their own flush.
+
+No completion of a new-epoch request, malformed ones included, appears on ``cpl_valid`` before
+``flush_ack`` has risen. Old-epoch completions are never held. Whether the last of them leaves before
+or after ``flush_ack`` rises is free. A flush needs the completion link to drain, so a host that holds
+``cpl_ready`` low can stall it.
+
+The controller flush uses ``mem<i>_flush_req`` and ``mem<i>_flush_ack`` with the same four phases. Once
+all eight slices have drained, the block raises all eight requests together. A controller raises its
+acknowledge once every write beat it received before its request rose is in the media. When all eight
+acknowledges are high, the block raises ``flush_ack`` and lowers the eight requests in the same cycle.
+It lowers ``flush_ack`` only when ``flush_req`` and all eight acknowledges are low.
+
+Memory links
+============
+
+Each slice has its own link to its DRAM controller. The byte address of a line on link *i* is
+{``line``, *i* [2:0], 6'b0}, where ``line`` is the 31-bit slice line.
+
+===================  ====  =====  =========================================================================
+Port (slice name)    Dir   Width  Meaning
+===================  ====  =====  =========================================================================
+``mem_rd_valid``     out   1      one-cycle fill request for ``mem_rd_line``, costs one read credit
+``mem_rd_line``      out   31     slice line
+``mem_rd_credit``    in    1      one read credit returned in each cycle it is high
+``mem_fill_valid``   in    1      fill beat, never back-pressured
+``mem_fill_data``    in    256    beat 0 holds bytes 0 to 31 (quarters 0 and 1), beat 1 bytes 32 to 63
+``mem_wr_valid``     out   1      write-back beat, costs one write credit
+``mem_wr_line``      out   31     slice line, the same on both beats
+``mem_wr_data``      out   256    beat 0 holds quarters 0 and 1, beat 1 quarters 2 and 3
+``mem_wr_last``      out   1      high on beat 1
+``mem_wr_credit``    in    1      one write credit returned in each cycle it is high
+===================  ====  =====  =========================================================================
+
+Both credit counters are 4 bits wide and are cleared by the core reset. A controller's buffer depth
+is therefore at most 15. After the reset the controller returns its buffer depth as credit pulses. It
+must not return a credit earlier than 8 ``clk`` cycles after ``rst_n`` rises, since an earlier one can
+be lost while the slices are still in reset. The slice spends one read credit per fill request and one write
+credit per write beat.
+
+A fill is two beats in request order, beat 0 first. The slice has at most one fill outstanding and asks
+only when its fill buffer is free. A write-back is two beats, beat 0 first, and no beat of another line
+comes between them. Idle cycles may separate the beats of a fill or of a write-back.
+
+A written-back line is durable in its controller once its last beat has been sent. The controller must
+answer a fill request with data that includes every write beat to that line sent in an earlier cycle.
+
+AHB-Lite registers
+==================
+
+The slave follows AHB-Lite with these limits. A transfer starts when ``ahb_hsel``, ``ahb_hready`` and
+``ahb_htrans[1]`` are high. SEQ is handled like NONSEQ, and IDLE and BUSY get a zero-wait OKAY. Every
+register is a 32-bit word at ``ahb_haddr[7:2]``. Each access crosses into the core domain and back, so
+its number of wait states is not fixed.
+
+The response is a two-cycle ERROR, with no effect, for any of these:
+
+* ``ahb_hsize`` other than 3'b010, or ``ahb_haddr[1:0]`` not zero,
+* an address that holds no register,
+* a write to a read-only register,
+* an access while the core is in reset (section Resets).
+
+=======  ============  ====  ==============================================================================
+Offset   Name          Type  Content
+=======  ============  ====  ==============================================================================
+0x00     ID            RO    32'h50AC_0100
+0x04     STATUS        RO    [0] flush pending, [15:8] ``drained`` of slices 0 to 7, [23:16] epoch number
+0x08     FLUSH_COUNT   RO    flushes completed, incremented when ``flush_ack`` rises
+0x0C     CPL_COUNT     RO    completions transferred on the completion link
+0x10     LOG_SEL       RW    [7:0] log entry, [10:8] slice
+0x20     LOG_WORD0     RO    old value bits [31:0] of the selected entry
+0x24     LOG_WORD1     RO    old value bits [63:32]
+0x28     LOG_WORD2     RO    old value bits [95:64]
+0x2C     LOG_WORD3     RO    old value bits [127:96]
+0x30     LOG_WORD4     RO    ``addr[35:4]``
+0x34     LOG_WORD5     RO    [3:0] ``addr[39:36]``, [11:4] epoch, [27:12] tag, [29:28] size,
+                             [30] ``cas_match``, [31] valid
+0x38     LOG_WORD6     RO    [15:0] tag, [17:16] size, [18] ``cas_match``, [31] valid
+0x3C     LOG_WORD7     RO    [7:0] log head of the selected slice (the next entry to be written)
+=======  ============  ====  ==============================================================================
+
+Unused bits read 0, and writes to them are ignored. The core reset clears LOG_SEL, the counters and
+the epoch number. Flush pending is high from the epoch advance until ``flush_ack`` rises. FLUSH_COUNT
+and CPL_COUNT wrap at 2\ :sup:`32`.
+
+An entry records the atomic's old quarter (the whole 128 bits), its address, the epoch number at which
+it was accepted, its tag, size and CAS result. Log entries are not cleared by a reset, so an entry that
+was not written since the last core reset has no defined content. Software reads the head first. Each
+LOG_WORD read fetches the entry afresh, so words read while the link is running can come from two
+different atomics when the entry is overwritten in between. The log is stable once the link is stopped
+and no flush is pending.
+
+Slice ports
+===========
+
+The slice's memory ports are those of section Memory links, on its north edge. The other ports are on
+its south (spine) edge. All of them are on ``clk``.
+
+==================  ====  =====  ============================================================================
+Port                Dir   Width  Meaning
+==================  ====  =====  ============================================================================
+``clk``             in    1      core clock
+``rst_n``           in    1      synchronous reset, active low, synchronized and registered by the top
+``in_valid``        in    1      request or marker beat from the top
+``in_ready``        out   1      register output, high while the ingress queue has room for two beats
+``in_mark``         in    1      this beat is the flush marker, the other fields are ignored
+``in_line``         in    31     ``addr[39:9]``
+``in_word``         in    4      ``addr[5:2]``
+``in_opcode``       in    2      opcode
+``in_size``         in    2      size
+``in_tag``          in    16     tag
+``in_operand``      in    256    operand
+``in_bad``          in    1      the top found the request malformed
+``out_valid``       out   1      completion valid, a register output
+``out_ready``       in    1      completion ready, a top register output
+``out_data``        out   150    completion, in the layout of ``cpl_data``
+``drained``         out   1      the epoch closed by the last marker is drained
+``release``         in    1      one-cycle pulse when ``flush_ack`` rises, held completions may leave
+``log_rd_valid``    in    1      one-cycle log read request
+``log_rd_index``    in    8      log entry
+``log_rd_word``     in    3      word 0 to 7, as LOG_WORD0 to LOG_WORD7
+``log_rd_done``     out   1      one-cycle pulse with the read data
+``log_rd_data``     out   32     read data
+``scan_en``         in    1      scan shift enable
+``scan_in``         in    4      scan chain inputs
+``scan_out``        out   4      scan chain outputs
+==================  ====  =====  ============================================================================
+
+A beat is transferred in every cycle in which ``in_valid`` is high. The top launches a beat only at an
+edge at which it samples ``in_ready`` high, and the slice keeps ``in_ready`` low unless it can take
+every beat that the top can launch before it sees ``in_ready`` fall.
+
+``drained`` is low after reset. It is low by the second cycle after a marker beat is transferred and
+stays low until the epoch closed by that marker is drained. It then stays high until the next marker.
+The top therefore counts a slice as drained only from the third cycle after its marker beat.
+
+The top keeps at most one ``log_rd_valid`` outstanding per slice. The slice answers each with one
+``log_rd_done`` pulse after a number of cycles that is not fixed.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Situation
+     - Outcome
+   * - Two atomics to one quarter
+     - They execute in arrival order. The later one's *old* includes the earlier one's result, even
+       when the words differ or overlap. Their completions leave in arrival order. Back to back, they
+       complete one every two cycles.
+   * - Two atomics to one line, different quarters
+     - They execute and complete in arrival order, and each sees only its own quarter.
+   * - Two atomics to one slot, different lines
+     - They execute and complete in arrival order. Each one that finds the other line in the slot
+       misses, so the two lines can take turns in the slot, and every atomic completes.
+   * - Miss against a later hit, same slot
+     - The hit waits behind the miss. After the fill it may miss itself, because its line has been
+       evicted.
+   * - Hit against a later miss, same slot
+     - The miss waits until the hit has written the write buffer. The hit's result is in the victim's
+       write-back.
+   * - Miss against a hit, different slots
+     - The hit does not wait. Their completion order is free.
+   * - A miss amid hits to another line of its slot
+     - The hits that arrive after the miss wait behind it. The miss completes within *L* + 32 cycles of
+       its request's transfer, where *L* is the controller's fill latency (from ``mem_rd_valid`` to the
+       first fill beat), when no older atomic of its slot waits, credits are available and
+       ``cpl_ready`` is high.
+   * - Fill against atomics
+     - Fill beats are taken in every cycle. The fill is written into the write buffer in one issue slot
+       in which no atomic issues. No atomic sees a partly filled line, because the atomics of that slot
+       wait for the fill.
+   * - Write-back against a later write to the line
+     - The controller receives the line as it was when the write-back read it, never a part of an
+       atomic. A write after that read keeps the line dirty, and its result goes out in a later
+       write-back. A later fill of the same line returns the written-back data (section Memory links).
+   * - Flush against atomics in flight
+     - Old-epoch atomics complete as usual and ``flush_ack`` waits until their results are written
+       back. New-epoch atomics execute during the flush, and their completions are held until
+       ``flush_ack`` rises.
+   * - Flush against a pending miss
+     - An old-epoch miss delays ``flush_ack`` until its fill, its execution and the write-back of its
+       line. The flush does not wait for a new-epoch miss, but an old-epoch victim that such a miss
+       writes back counts toward the drain.
+   * - Flush against requests queued in the top for a stalled slice
+     - The marker reaches every slice behind all of its old-epoch requests, so the flush waits for them.
+   * - Held completion against a full held queue
+     - Each slice holds up to 64 completions. The next new-epoch request to that slice waits at its
+       ingress head, and ``req_ready`` falls when the top can no longer pass requests on. The request
+       link is in order, so requests to other slices wait too. Old-epoch requests are never blocked.
+   * - Completions against a full output
+     - While ``cpl_ready`` is low the slices stop issuing once their buffers fill, and ``req_ready``
+       falls in turn. No completion is dropped.
+   * - Completions of several slices
+     - They are merged round-robin, first per column and then across the four columns, so no slice is
+       starved. Their order is free.
+   * - Log readback against log writes
+     - Free, as described in section AHB-Lite registers.
+   * - AHB-Lite access against a core reset
+     - See section Resets.
+
+Resets
+======
+
+Both resets are active low. A shorter reset than the minimum below is outside this specification.
+
+===========  ======================================  ===========  =================================================
+Reset        Minimum length, both clocks running     At 1.111 ns  Reason
+                                                     and 4.0 ns
+===========  ======================================  ===========  =================================================
+``rst_n``    16 ``clk`` and 4 ``hclk`` cycles        17.8 ns      passes the synchronizer and the column register to
+                                                                  every slice, and is seen on the fabric side
+``hresetn``  4 ``hclk`` and 8 ``clk`` cycles         16.0 ns      lets the core side see the request fall and drop
+                                                                  its acknowledge, and the fabric side see that
+===========  ======================================  ===========  =================================================
+
+Core reset alone
+----------------
+
+``rst_n`` resets the whole core domain. ``req_ready``, ``cpl_valid``, ``flush_ack``, every
+``mem<i>_rd_valid``, ``mem<i>_wr_valid`` and ``mem<i>_flush_req`` are low while it is low. Fill beats,
+credits and ``flush_req`` are ignored. The directory and the log head are cleared, which discards
+the write buffer's content, and atomics in flight, held completions and the registers are lost.
+The DRAM controllers are reset with the core.
+
+The fabric side keeps running. An access whose address phase is sampled once the fabric side has seen
+the core reset ends with ERROR and has no effect. An access that is in progress when ``rst_n`` falls
+ends with OKAY or ERROR, and a write may or may not take effect before the reset clears it.
+
+After ``rst_n`` rises:
+
+* ``req_ready`` rises within 8 ``clk`` cycles. A request offered in the first cycle is transferred once
+  ``req_ready`` rises, and none is lost.
+* a ``flush_req`` that is high in the first cycle starts a flush as soon as the core leaves reset.
+* an AHB-Lite access whose address phase is sampled at the first ``hclk`` edge after ``rst_n`` rises
+  ends with ERROR. At the second and third edges it may end with either ERROR or its normal response,
+  and from the fourth edge on it is served.
+
+Fabric reset alone
+------------------
+
+``hresetn`` returns the AHB-Lite slave to idle. An access in progress is abandoned, and a write may or
+may not take effect. The core domain keeps running and its registers keep their values. Traffic and
+flushes are not disturbed. An access whose address phase is sampled at the first ``hclk`` edge after
+``hresetn`` rises is captured and completes, possibly after extra wait states while the core side ends
+the previous handshake.
+
+Both resets together act as the core reset, with the fabric side also returned to idle.
+
+Core reset contract
+-------------------
+
+A core reset discards the write buffer, which can hold completed results that are not yet in the
+controllers. Before it asserts ``rst_n``, the system must therefore stop the request link, wait for
+every completion and complete a global persistent flush. Nothing is lost then. A core reset in
+mid-traffic loses the dirty lines and the atomics in flight, and the block restarts from what the
+controllers hold. A line whose last write-back beat was not sent before the reset may or may not be in
+the controller.
+
+Power-fail sequence
+-------------------
+
+On a power failure, hold-up power must keep the block, both clocks and the controllers running through
+the following steps:
+
+#. The host stops offering requests and keeps ``cpl_ready`` high.
+#. If a flush is pending, the host completes its handshake.
+#. The host raises ``flush_req``, waits for ``flush_ack``, lowers ``flush_req`` and waits for
+   ``flush_ack`` to fall. Every atomic that was accepted is now in the media.
+#. If wanted, the host reads the undo log through the AHB-Lite registers.
+#. Only then may ``rst_n`` be asserted or power be removed.
+
+The hold-up time that this needs is derived in the specification, section Power-fail hold-up.
