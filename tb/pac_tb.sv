@@ -1,0 +1,1679 @@
+// Self-checking testbench of pac_top
+
+module pac_tb;
+  import pac_ref_pkg::*;
+  import pac_ahb_pkg::*;
+
+  // Reset rules of the interface
+  localparam int CORE_RESET_CLK = 16;
+  localparam int CORE_RESET_HCLK = 4;
+  localparam int FABRIC_RESET_HCLK = 4;
+  localparam int RESET_ACT_CYCLES = 4;
+  localparam real ASSERT_OFFSET_NS = 0.1;
+
+  // Bounds the bench waits for before it calls a hang
+  localparam int QUIET_LIMIT = 100000;
+  localparam int PROGRESS_LIMIT = 6000;
+  localparam int FLUSH_LIMIT = 20000;
+
+  // Register map
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_STATUS = 8'h04;
+  localparam logic [7:0] REG_FLUSH_COUNT = 8'h08;
+  localparam logic [7:0] REG_CPL_COUNT = 8'h0c;
+  localparam logic [7:0] REG_LOG_SEL = 8'h10;
+  localparam logic [7:0] REG_LOG_WORD0 = 8'h20;
+  localparam logic [31:0] ID_VALUE = 32'h50ac_0100;
+
+  // Requests whose completion the bench measures
+  localparam int KIND_PLAIN = 0;
+  localparam int KIND_HIT = 1;
+  localparam int KIND_SAME_LINE = 2;
+  localparam int KIND_WATCH = 3;
+
+  // Clocks and resets
+  real clk_period_ns;
+  real hclk_period_ns;
+  real hclk_phase_ns;
+  logic clk;
+  logic hclk;
+  logic rst_n;
+  logic hresetn;
+
+  // Request, completion and flush links
+  logic req_valid;
+  logic req_ready;
+  logic [319:0] req_data;
+  logic cpl_valid;
+  logic cpl_ready;
+  logic [149:0] cpl_data;
+  logic flush_req;
+  logic flush_ack;
+
+  // Memory links
+  logic mem_rd_valid [8];
+  logic [30:0] mem_rd_line [8];
+  logic mem_rd_credit [8];
+  logic mem_fill_valid [8];
+  logic [255:0] mem_fill_data [8];
+  logic mem_wr_valid [8];
+  logic [30:0] mem_wr_line [8];
+  logic [255:0] mem_wr_data [8];
+  logic mem_wr_last [8];
+  logic mem_wr_credit [8];
+  logic mem_flush_req [8];
+  logic mem_flush_ack [8];
+
+  // Register port and scan
+  logic ahb_hsel;
+  logic [7:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic scan_en;
+  logic [34:0] scan_in;
+  logic [34:0] scan_out;
+
+  pac_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_data(req_data),
+    .cpl_valid(cpl_valid),
+    .cpl_ready(cpl_ready),
+    .cpl_data(cpl_data),
+    .flush_req(flush_req),
+    .flush_ack(flush_ack),
+    .mem0_rd_valid(mem_rd_valid[0]),
+    .mem0_rd_line(mem_rd_line[0]),
+    .mem0_rd_credit(mem_rd_credit[0]),
+    .mem0_fill_valid(mem_fill_valid[0]),
+    .mem0_fill_data(mem_fill_data[0]),
+    .mem0_wr_valid(mem_wr_valid[0]),
+    .mem0_wr_line(mem_wr_line[0]),
+    .mem0_wr_data(mem_wr_data[0]),
+    .mem0_wr_last(mem_wr_last[0]),
+    .mem0_wr_credit(mem_wr_credit[0]),
+    .mem0_flush_req(mem_flush_req[0]),
+    .mem0_flush_ack(mem_flush_ack[0]),
+    .mem1_rd_valid(mem_rd_valid[1]),
+    .mem1_rd_line(mem_rd_line[1]),
+    .mem1_rd_credit(mem_rd_credit[1]),
+    .mem1_fill_valid(mem_fill_valid[1]),
+    .mem1_fill_data(mem_fill_data[1]),
+    .mem1_wr_valid(mem_wr_valid[1]),
+    .mem1_wr_line(mem_wr_line[1]),
+    .mem1_wr_data(mem_wr_data[1]),
+    .mem1_wr_last(mem_wr_last[1]),
+    .mem1_wr_credit(mem_wr_credit[1]),
+    .mem1_flush_req(mem_flush_req[1]),
+    .mem1_flush_ack(mem_flush_ack[1]),
+    .mem2_rd_valid(mem_rd_valid[2]),
+    .mem2_rd_line(mem_rd_line[2]),
+    .mem2_rd_credit(mem_rd_credit[2]),
+    .mem2_fill_valid(mem_fill_valid[2]),
+    .mem2_fill_data(mem_fill_data[2]),
+    .mem2_wr_valid(mem_wr_valid[2]),
+    .mem2_wr_line(mem_wr_line[2]),
+    .mem2_wr_data(mem_wr_data[2]),
+    .mem2_wr_last(mem_wr_last[2]),
+    .mem2_wr_credit(mem_wr_credit[2]),
+    .mem2_flush_req(mem_flush_req[2]),
+    .mem2_flush_ack(mem_flush_ack[2]),
+    .mem3_rd_valid(mem_rd_valid[3]),
+    .mem3_rd_line(mem_rd_line[3]),
+    .mem3_rd_credit(mem_rd_credit[3]),
+    .mem3_fill_valid(mem_fill_valid[3]),
+    .mem3_fill_data(mem_fill_data[3]),
+    .mem3_wr_valid(mem_wr_valid[3]),
+    .mem3_wr_line(mem_wr_line[3]),
+    .mem3_wr_data(mem_wr_data[3]),
+    .mem3_wr_last(mem_wr_last[3]),
+    .mem3_wr_credit(mem_wr_credit[3]),
+    .mem3_flush_req(mem_flush_req[3]),
+    .mem3_flush_ack(mem_flush_ack[3]),
+    .mem4_rd_valid(mem_rd_valid[4]),
+    .mem4_rd_line(mem_rd_line[4]),
+    .mem4_rd_credit(mem_rd_credit[4]),
+    .mem4_fill_valid(mem_fill_valid[4]),
+    .mem4_fill_data(mem_fill_data[4]),
+    .mem4_wr_valid(mem_wr_valid[4]),
+    .mem4_wr_line(mem_wr_line[4]),
+    .mem4_wr_data(mem_wr_data[4]),
+    .mem4_wr_last(mem_wr_last[4]),
+    .mem4_wr_credit(mem_wr_credit[4]),
+    .mem4_flush_req(mem_flush_req[4]),
+    .mem4_flush_ack(mem_flush_ack[4]),
+    .mem5_rd_valid(mem_rd_valid[5]),
+    .mem5_rd_line(mem_rd_line[5]),
+    .mem5_rd_credit(mem_rd_credit[5]),
+    .mem5_fill_valid(mem_fill_valid[5]),
+    .mem5_fill_data(mem_fill_data[5]),
+    .mem5_wr_valid(mem_wr_valid[5]),
+    .mem5_wr_line(mem_wr_line[5]),
+    .mem5_wr_data(mem_wr_data[5]),
+    .mem5_wr_last(mem_wr_last[5]),
+    .mem5_wr_credit(mem_wr_credit[5]),
+    .mem5_flush_req(mem_flush_req[5]),
+    .mem5_flush_ack(mem_flush_ack[5]),
+    .mem6_rd_valid(mem_rd_valid[6]),
+    .mem6_rd_line(mem_rd_line[6]),
+    .mem6_rd_credit(mem_rd_credit[6]),
+    .mem6_fill_valid(mem_fill_valid[6]),
+    .mem6_fill_data(mem_fill_data[6]),
+    .mem6_wr_valid(mem_wr_valid[6]),
+    .mem6_wr_line(mem_wr_line[6]),
+    .mem6_wr_data(mem_wr_data[6]),
+    .mem6_wr_last(mem_wr_last[6]),
+    .mem6_wr_credit(mem_wr_credit[6]),
+    .mem6_flush_req(mem_flush_req[6]),
+    .mem6_flush_ack(mem_flush_ack[6]),
+    .mem7_rd_valid(mem_rd_valid[7]),
+    .mem7_rd_line(mem_rd_line[7]),
+    .mem7_rd_credit(mem_rd_credit[7]),
+    .mem7_fill_valid(mem_fill_valid[7]),
+    .mem7_fill_data(mem_fill_data[7]),
+    .mem7_wr_valid(mem_wr_valid[7]),
+    .mem7_wr_line(mem_wr_line[7]),
+    .mem7_wr_data(mem_wr_data[7]),
+    .mem7_wr_last(mem_wr_last[7]),
+    .mem7_wr_credit(mem_wr_credit[7]),
+    .mem7_flush_req(mem_flush_req[7]),
+    .mem7_flush_ack(mem_flush_ack[7]),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  for (genvar slice = 0; slice < 8; slice++) begin : gen_memory
+    pac_mem_ctrl #(
+      .SLICE(slice)
+    ) u_memory (
+      .clk(clk),
+      .rst_n(rst_n),
+      .rd_valid(mem_rd_valid[slice]),
+      .rd_line(mem_rd_line[slice]),
+      .rd_credit(mem_rd_credit[slice]),
+      .fill_valid(mem_fill_valid[slice]),
+      .fill_data(mem_fill_data[slice]),
+      .wr_valid(mem_wr_valid[slice]),
+      .wr_line(mem_wr_line[slice]),
+      .wr_data(mem_wr_data[slice]),
+      .wr_last(mem_wr_last[slice]),
+      .wr_credit(mem_wr_credit[slice]),
+      .flush_req(mem_flush_req[slice]),
+      .flush_ack(mem_flush_ack[slice])
+    );
+  end
+
+  pac_ahb_master u_ahb (
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .hsel(ahb_hsel),
+    .haddr(ahb_haddr),
+    .htrans(ahb_htrans),
+    .hwrite(ahb_hwrite),
+    .hsize(ahb_hsize),
+    .hwdata(ahb_hwdata),
+    .hready(ahb_hreadyout),
+    .hresp(ahb_hresp),
+    .hrdata(ahb_hrdata)
+  );
+
+  // A single slave, so the bus ready is its own
+  assign ahb_hready = ahb_hreadyout;
+
+  // Clocks: hclk starts at a phase that no multiple of the core period meets
+  // The two halves are rounded to the picosecond apart, so the period holds on average
+  real clk_high_ns;
+  real clk_edge_ns;
+
+  initial begin
+    clk = 0;
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 1.111;
+    clk_high_ns = $floor(clk_period_ns * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(clk_period_ns - clk_high_ns);
+      clk = 1;
+      clk_edge_ns = $realtime;
+      #(clk_high_ns);
+      clk = 0;
+    end
+  end
+
+  initial begin
+    hclk = 0;
+    hclk_period_ns = 4.0;
+    hclk_phase_ns = 1.37;
+    #(hclk_phase_ns);
+    forever begin
+      #(hclk_period_ns / 2.0);
+      hclk = ~hclk;
+    end
+  end
+
+  // Bench state of the core domain
+  pac_random random;
+  string test_name;
+  longint cycle;
+  int seed;
+
+  typedef struct {
+    request_t request;
+    int gap;
+    int kind;
+    bit compare_hit;
+  } source_t;
+
+  source_t source[$];
+  source_t presented;
+  bit presenting;
+  int gap_left;
+  int tag_counter;
+
+  logic next_req_valid;
+  logic [319:0] next_req_data;
+  logic next_cpl_ready;
+  logic next_flush_req;
+
+  bit flush_wanted;
+  bit flush_ack_seen;
+  int flush_acks;
+  int reset_count;
+  bit core_in_reset;
+  int core_reset_edges;
+  int reset_clk_remaining = CORE_RESET_CLK;
+  int reset_hclk_remaining = CORE_RESET_HCLK;
+  logic next_rst_n;
+  int completions_since_reset;
+
+  int cpl_ready_percent;
+  int cpl_stall_every;
+  int cpl_stall_min;
+  int cpl_stall_max;
+  int cpl_stall_left;
+  int cpl_run_left;
+
+  bit measuring;
+  longint stall_cycles;
+  longint flush_stall_cycles;
+  longint flush_cycles;
+  longint last_progress;
+  longint accepted_edge [logic [15:0]];
+  int kind_of [logic [15:0]];
+  longint completed_edge [logic [15:0]];
+  int watch_latency [logic [15:0]];
+  int max_hit_latency;
+  int hit_count;
+  longint same_line_edges[$];
+  longint release_edge;
+  bit ready_seen;
+  longint rst_fall_hedge;
+  longint rst_rise_hedge;
+  logic [7:0] prev_mem_flush_req;
+  logic [15:0] flush_after_tag;
+  int flush_after_delay;
+  bit flush_after_armed;
+
+  initial begin
+    rst_n = 0;
+    next_rst_n = 0;
+    req_valid = 0;
+    req_data = '0;
+    cpl_ready = 0;
+    flush_req = 0;
+    scan_en = 0;
+    scan_in = '0;
+    next_req_valid = 0;
+    next_req_data = '0;
+    next_cpl_ready = 0;
+    next_flush_req = 0;
+    cycle = 0;
+    presenting = 0;
+    gap_left = -1;
+    tag_counter = 0;
+    flush_wanted = 0;
+    flush_ack_seen = 0;
+    flush_acks = 0;
+    reset_count = 0;
+    core_in_reset = 1;
+    core_reset_edges = 0;
+    completions_since_reset = 0;
+    cpl_ready_percent = 100;
+    cpl_stall_every = 0;
+    cpl_stall_min = 0;
+    cpl_stall_max = 0;
+    cpl_stall_left = 0;
+    cpl_run_left = 0;
+    measuring = 0;
+    stall_cycles = 0;
+    flush_stall_cycles = 0;
+    flush_cycles = 0;
+    last_progress = 0;
+    max_hit_latency = 0;
+    hit_count = 0;
+    flush_after_armed = 0;
+    release_edge = 0;
+    ready_seen = 1;
+    rst_fall_hedge = 0;
+    rst_rise_hedge = 0;
+    prev_mem_flush_req = '0;
+    flush_after_tag = '0;
+    flush_after_delay = 0;
+  end
+
+  always @(posedge clk) begin
+    cycle++;
+    if (rst_n !== 1'b1 && reset_clk_remaining > 0)
+      reset_clk_remaining--;
+  end
+
+  always @(posedge hclk)
+    if (rst_n !== 1'b1 && reset_hclk_remaining > 0)
+      reset_hclk_remaining--;
+
+  // Core domain: sample at the falling edge and drive the next inputs there
+  // with nonblocking assignments, half a cycle away from every clock edge
+  always @(negedge clk)
+    if (model != null) begin
+      core_step();
+      if (next_rst_n && rst_n !== 1'b1) begin
+        rst_n <= 1;
+        rst_rise_hedge = u_ahb.edges;
+      end
+      req_valid <= next_req_valid;
+      req_data <= next_req_data;
+      cpl_ready <= next_cpl_ready;
+      flush_req <= next_flush_req;
+    end
+
+  // Everything driven here is sampled at the coming edge, and every output of
+  // the design is a register, so each transfer of that edge is known now.
+  function automatic void core_step();
+    longint coming;
+    logic sampled_ready;
+    logic sampled_valid;
+    logic [149:0] sampled_data;
+    logic sampled_ack;
+    pac_expected entry;
+    string problem;
+
+    coming = cycle + 1;
+    model.cycle = cycle;
+    sampled_ready = req_ready;
+    sampled_valid = cpl_valid;
+    sampled_data = cpl_data;
+    sampled_ack = flush_ack;
+
+    // Reset bookkeeping: the release is driven here with the other inputs,
+    // so a request can be offered in the first cycle after it
+    if (rst_n !== 1'b1) begin
+      core_reset_edges++;
+      if (core_reset_edges >= RESET_ACT_CYCLES && !model.core_quiet) begin
+        model.core_quiet = 1;
+        model.drop_outstanding();
+      end
+      if (reset_clk_remaining == 0 && reset_hclk_remaining == 0 && core_reset_edges >= RESET_ACT_CYCLES) begin
+        next_rst_n = 1;
+        core_in_reset = 0;
+        core_reset_edges = 0;
+        model.core_quiet = 0;
+        model.core_judged = 1;
+        model.reset_all();
+        flush_ack_seen = 0;
+        flush_acks = 0;
+        completions_since_reset = 0;
+        last_progress = cycle;
+        release_edge = coming;
+        ready_seen = 0;
+      end
+    end
+
+    if (model.core_quiet && rst_n !== 1'b1) begin
+      if (sampled_ready !== 1'b0 || sampled_valid !== 1'b0 || sampled_ack !== 1'b0)
+        model.fail($sformatf("req_ready %b cpl_valid %b flush_ack %b while rst_n is low",
+                             sampled_ready, sampled_valid, sampled_ack));
+    end
+
+    // Flush handshakes at the last edge: flush_req and the controllers'
+    // acknowledges still hold the values that edge sampled
+    if (model.core_judged && rst_n === 1'b1) begin
+      if ($isunknown({sampled_ready, sampled_valid, sampled_ack}))
+        model.fail($sformatf("req_ready %b cpl_valid %b flush_ack %b unknown",
+                             sampled_ready, sampled_valid, sampled_ack));
+      if (sampled_valid === 1'b1 && $isunknown(sampled_data))
+        model.fail($sformatf("cpl_data %h unknown while cpl_valid is high", sampled_data));
+      if (sampled_ready === 1'b1)
+        ready_seen = 1;
+      else if (!ready_seen && cycle >= release_edge + 8) begin
+        model.fail("req_ready did not rise within 8 cycles after rst_n rose");
+        ready_seen = 1;
+      end
+
+      if (mem_flush_requests() != 8'h00 && mem_flush_requests() != 8'hff)
+        model.fail($sformatf("mem<i>_flush_req are %b, not raised and lowered together", mem_flush_requests()));
+      if (sampled_ack === 1'b1 && !flush_ack_seen) begin
+        if (flush_req !== 1'b1 || model.epoch <= model.flushes_done)
+          model.fail("flush_ack rose with no flush requested");
+        if (prev_mem_flush_req != 8'hff || mem_flush_acknowledges() != 8'hff || mem_flush_requests() != 8'h00)
+          model.fail($sformatf("flush_ack rose with mem<i>_flush_req %b then %b and mem<i>_flush_ack %b",
+                               prev_mem_flush_req, mem_flush_requests(), mem_flush_acknowledges()));
+        model.check(model.check_durable(-1));
+        model.flush_acknowledged();
+        flush_acks++;
+        flush_ack_seen = 1;
+      end else if (sampled_ack === 1'b0 && flush_ack_seen) begin
+        if (flush_req !== 1'b0 || mem_flush_acknowledges() != 8'h00)
+          model.fail($sformatf("flush_ack fell with flush_req %b and mem<i>_flush_ack %b", flush_req, mem_flush_acknowledges()));
+        flush_ack_seen = 0;
+      end
+      prev_mem_flush_req = mem_flush_requests();
+    end
+
+    // Request for the coming edge
+    if (!presenting && !core_in_reset && source.size() > 0) begin
+      if (gap_left < 0)
+        gap_left = source[0].gap;
+      if (gap_left > 0) begin
+        gap_left--;
+      end else begin
+        present(source.pop_front());
+        gap_left = -1;
+      end
+    end
+    next_req_valid = presenting;
+    if (presenting)
+      next_req_data = presented.request;
+    if (presenting && model.core_judged && rst_n === 1'b1) begin
+      if (sampled_ready === 1'b1) begin
+        model.check(model.accept(presented.request, coming));
+        accepted_edge[presented.request.tag] = coming;
+        if (presented.kind != KIND_PLAIN)
+          kind_of[presented.request.tag] = presented.kind;
+        if (flush_after_armed && presented.request.tag == flush_after_tag) begin
+          flush_after_armed = 0;
+          fork
+            begin
+              repeat (flush_after_delay) @(posedge clk);
+              flush_wanted = 1;
+            end
+          join_none
+        end
+        presenting = 0;
+        last_progress = cycle;
+      end else begin
+        if (measuring)
+          stall_cycles++;
+        if (model.epoch > model.flushes_done)
+          flush_stall_cycles++;
+      end
+    end
+
+    // The port takes the flush at the first edge at which it sees flush_req,
+    // after any request of that same edge
+    next_flush_req = flush_wanted && !core_in_reset;
+    if (model.core_judged && next_flush_req && flush_req !== 1'b1)
+      model.flush_start();
+    if (model.epoch > model.flushes_done)
+      flush_cycles++;
+
+    // Completion for the coming edge
+    if (cpl_stall_left > 0) begin
+      cpl_stall_left--;
+      next_cpl_ready = 0;
+    end else begin
+      next_cpl_ready = random.below(100) < cpl_ready_percent;
+      if (cpl_stall_every > 0) begin
+        cpl_run_left--;
+        if (cpl_run_left <= 0) begin
+          cpl_stall_left = random.range(cpl_stall_min, cpl_stall_max);
+          cpl_run_left = random.range(cpl_stall_every / 2, cpl_stall_every);
+        end
+      end
+    end
+    if (model.core_judged && rst_n === 1'b1 && sampled_valid === 1'b1 && next_cpl_ready) begin
+      problem = model.complete(completion_t'(sampled_data), flush_acks, coming, entry);
+      model.check(problem);
+      completions_since_reset++;
+      last_progress = cycle;
+      if (entry != null)
+        note_completion(entry.request.tag, coming);
+    end
+
+    if (model.core_judged && model.outstanding_count() > 0 && cycle - last_progress > PROGRESS_LIMIT
+        && model.epoch == model.flushes_done) begin
+      model.fail($sformatf("no completion for %0d cycles with %0d outstanding", PROGRESS_LIMIT,
+                           model.outstanding_count()));
+      last_progress = cycle;
+    end
+  endfunction
+
+  function automatic logic [7:0] mem_flush_requests();
+    logic [7:0] value;
+    for (int slice = 0; slice < 8; slice++)
+      value[slice] = mem_flush_req[slice];
+    return value;
+  endfunction
+
+  function automatic logic [7:0] mem_flush_acknowledges();
+    logic [7:0] value;
+    for (int slice = 0; slice < 8; slice++)
+      value[slice] = mem_flush_ack[slice];
+    return value;
+  endfunction
+
+  function automatic void present(source_t item);
+    logic [127:0] quarter;
+    logic [127:0] old_value;
+    if (item.compare_hit && !is_malformed(item.request)) begin
+      quarter = model.quarter_value(item.request.addr);
+      old_value = (quarter & field_mask(item.request.addr, item.request.size))
+                  >> field_shift(item.request.addr, item.request.size);
+      item.request.operand[127:0] = (item.request.operand[127:0] & ~size_mask(item.request.size)) | old_value;
+    end
+    presented = item;
+    presenting = 1;
+  endfunction
+
+  function automatic void note_completion(logic [15:0] tag, longint coming);
+    int latency;
+    if (kind_of.exists(tag)) begin
+      latency = int'(coming - accepted_edge[tag]);
+      case (kind_of[tag])
+        KIND_HIT: begin
+          hit_count++;
+          if (latency > max_hit_latency)
+            max_hit_latency = latency;
+        end
+        KIND_SAME_LINE: same_line_edges.push_back(coming);
+        default: begin
+          completed_edge[tag] = coming;
+          watch_latency[tag] = latency;
+        end
+      endcase
+      kind_of.delete(tag);
+    end
+    accepted_edge.delete(tag);
+  endfunction
+
+  // Request helpers
+  function automatic logic [15:0] new_tag();
+    tag_counter++;
+    return 16'(tag_counter * 40503) ^ 16'h5a5a;
+  endfunction
+
+  function automatic logic [39:0] atomic_addr(int slice, int slot, int line_tag, int quarter, logic [1:0] size, int word);
+    int offset;
+    offset = size == SIZE_32 ? 4 * (word % 4) : size == SIZE_64 ? 8 * (word % 2) : 0;
+    return make_addr(slice, slot, line_tag, quarter, offset);
+  endfunction
+
+  function automatic request_t atomic(logic [1:0] opcode, logic [1:0] size, logic [39:0] addr, logic [255:0] operand = '0);
+    request_t request;
+    request.reserved = 4'(random.below(16));
+    request.tag = new_tag();
+    request.size = size;
+    request.opcode = opcode;
+    request.operand = operand;
+    request.addr = addr;
+    return request;
+  endfunction
+
+  function automatic logic [255:0] random_operand();
+    return {random.wide(), random.wide()};
+  endfunction
+
+  function automatic logic [15:0] send(request_t request, int gap = 0, int kind = KIND_PLAIN, bit compare_hit = 0);
+    source_t item;
+    item.request = request;
+    item.gap = gap;
+    item.kind = kind;
+    item.compare_hit = compare_hit;
+    source.push_back(item);
+    return request.tag;
+  endfunction
+
+  // A well-formed atomic of random opcode and size
+  function automatic request_t random_atomic(int slice, int slot, int line_tag, int quarter);
+    logic [1:0] opcode;
+    logic [1:0] size;
+    opcode = 2'(random.below(3));
+    size = opcode == OP_CAS ? 2'(random.below(3)) : 2'(random.below(2));
+    return atomic(opcode, size, atomic_addr(slice, slot, line_tag, quarter, size, random.below(4)), random_operand());
+  endfunction
+
+  // One malformed request of each kind in turn
+  function automatic request_t malformed_request(int slice, int slot, int line_tag, int quarter, int kind);
+    request_t request;
+    request = random_atomic(slice, slot, line_tag, quarter);
+    case (kind % 6)
+      0: request.opcode = OP_RESERVED;
+      1: request.size = SIZE_RESERVED;
+      2: begin
+        request.size = SIZE_128;
+        request.opcode = OP_FETCH_ADD;
+        request.addr[3:0] = 0;
+      end
+      3: begin
+        request.size = SIZE_128;
+        request.opcode = OP_SWAP;
+        request.addr[3:0] = 0;
+      end
+      4: begin
+        request.size = 2'(random.below(3));
+        request.opcode = request.size == SIZE_128 ? OP_CAS : 2'(random.below(3));
+        request.addr[3:0] = 4'(1 + random.below(15));
+        if (request.size == SIZE_32)
+          request.addr[1:0] = 2'(1 + random.below(3));
+        else if (request.size == SIZE_64)
+          request.addr[2:0] = 3'(1 + random.below(7));
+      end
+      default: begin
+        request.opcode = OP_RESERVED;
+        request.size = SIZE_RESERVED;
+      end
+    endcase
+    return request;
+  endfunction
+
+  // Waiting
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic wait_sent(int limit = QUIET_LIMIT);
+    int waited;
+    waited = 0;
+    while ((source.size() > 0 || presenting) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      model.fail($sformatf("%0d requests still waiting for req_ready after %0d cycles", source.size() + presenting, limit));
+  endtask
+
+  task automatic wait_quiet(int limit = QUIET_LIMIT);
+    int waited;
+    wait_sent(limit);
+    waited = 0;
+    while (model.outstanding_count() > 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      model.fail($sformatf("%0d requests still without completion after %0d cycles", model.outstanding_count(), limit));
+    wait_cycles(4);
+  endtask
+
+  // Flush host
+  task automatic start_flush();
+    @(posedge clk);
+    flush_wanted = 1;
+  endtask
+
+  task automatic finish_flush(int hold = 2);
+    int waited;
+    int resets;
+    resets = reset_count;
+    waited = 0;
+    while (!flush_ack_seen && waited < FLUSH_LIMIT && resets == reset_count) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (resets != reset_count) begin
+      flush_wanted = 0;
+      return;
+    end
+    if (waited >= FLUSH_LIMIT)
+      model.fail($sformatf("flush_ack not seen %0d cycles after flush_req", FLUSH_LIMIT));
+    wait_cycles(hold);
+    flush_wanted = 0;
+    waited = 0;
+    while (flush_ack_seen && waited < FLUSH_LIMIT && resets == reset_count) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= FLUSH_LIMIT)
+      model.fail("flush_ack did not fall after flush_req fell");
+  endtask
+
+  task automatic flush(int hold = 2);
+    start_flush();
+    finish_flush(hold);
+  endtask
+
+  // Core reset, asserted just after the call and held for both minimum counts of edges
+  task automatic core_reset(int clk_cycles = CORE_RESET_CLK, int hclk_cycles = CORE_RESET_HCLK);
+    #(ASSERT_OFFSET_NS);
+    rst_n = 0;
+    next_rst_n = 0;
+    rst_fall_hedge = u_ahb.edges;
+    reset_clk_remaining = clk_cycles;
+    reset_hclk_remaining = hclk_cycles;
+    if (!core_in_reset)
+      reset_count++;
+    core_in_reset = 1;
+    core_reset_edges = 0;
+    model.core_judged = 0;
+    flush_wanted = 0;
+    if (presenting) begin
+      source.push_front(presented);
+      presenting = 0;
+    end
+    gap_left = -1;
+    @(posedge clk);
+    while (rst_n !== 1'b1)
+      @(posedge clk);
+  endtask
+
+  // Registers
+  task automatic register_read(logic [7:0] address, output logic [31:0] data, output bit error);
+    u_ahb.read(address, data, error);
+  endtask
+
+  task automatic register_write(logic [7:0] address, logic [31:0] data, output bit error);
+    u_ahb.write(address, data, error);
+  endtask
+
+  task automatic expect_read(logic [7:0] address, logic [31:0] expected, logic [31:0] mask = '1, string what = "");
+    logic [31:0] data;
+    bit error;
+    register_read(address, data, error);
+    if (error)
+      model.fail($sformatf("read of %s (%h) gave ERROR", what, address));
+    else if ((data & mask) !== (expected & mask))
+      model.fail($sformatf("read of %s (%h) gave %h, expected %h under mask %h", what, address, data, expected, mask));
+  endtask
+
+  task automatic expect_error(bit write, logic [7:0] address, logic [2:0] size = HSIZE_WORD);
+    pac_ahb_transfer transfer;
+    transfer = new(write, address, random.next(), size);
+    u_ahb.run(transfer);
+    if (!transfer.error)
+      model.fail($sformatf("%s of %h with hsize %0d gave OKAY, expected ERROR", write ? "write" : "read", address, size));
+  endtask
+
+  // Ends the run: everything completes, a last flush makes it durable
+  task automatic finish_run(bit final_flush = 1);
+    wait_quiet();
+    if (final_flush && model.core_judged) begin
+      flush();
+      model.check(model.check_all_durable());
+    end
+    wait_cycles(8);
+    $display("%s: %0d accepted, %0d completed, %0d write-backs, %0d fills (%0d requested before the victim's last beat), %0d flushes, %0d register transfers, cycle %0d",
+             test_name, model.accepted, model.completed, model.writebacks, model.fills, model.early_fills,
+             flush_acks, u_ahb.transfers, cycle);
+    if (model.errors > 0) begin
+      $display("BENCH FAIL %0d errors, last: see the first ERROR lines above", model.errors);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // Stops the run early once errors pile up
+  always @(posedge clk)
+    if (model != null && model.errors >= model.max_errors) begin
+      $display("BENCH FAIL %0d errors", model.errors);
+      $finish;
+    end
+
+  // Watchdog
+  initial begin
+    real limit_us;
+    if (!$value$plusargs("limit_us=%f", limit_us))
+      limit_us = 400.0;
+    #(limit_us * 1000.0);
+    $display("BENCH FAIL watchdog: the run did not end within %0.0f us", limit_us);
+    $finish;
+  end
+  // Traffic pools: few slots and lines, so requests collide on quarters, lines and slots
+  int pool_slices[$];
+  int pool_slots [8][$];
+  int pool_tags[$];
+  int malformed_percent;
+  int compare_hit_percent;
+  int burst_percent;
+
+  function automatic void make_pools(int slices, int slots, int tags);
+    pool_slices.delete();
+    pool_tags.delete();
+    for (int slice = 0; slice < 8; slice++) begin
+      pool_slots[slice].delete();
+      for (int slot = 0; slot < slots; slot++)
+        pool_slots[slice].push_back(random.below(256));
+    end
+    while (pool_slices.size() < slices)
+      pool_slices.push_back(random.below(8));
+    for (int index = 0; index < tags; index++)
+      pool_tags.push_back(random.range(1, 8'hff) << 7 | index);
+  endfunction
+
+  function automatic void send_random(int count);
+    int slice;
+    int slot;
+    int line_tag;
+    int quarter;
+    int gap;
+    request_t request;
+    for (int index = 0; index < count; index++) begin
+      slice = pool_slices[random.below(pool_slices.size())];
+      slot = pool_slots[slice][random.below(pool_slots[slice].size())];
+      line_tag = pool_tags[random.below(pool_tags.size())];
+      quarter = random.below(4);
+      if (random.chance(malformed_percent))
+        request = malformed_request(slice, slot, line_tag, quarter, random.below(6));
+      else
+        request = random_atomic(slice, slot, line_tag, quarter);
+      gap = random.chance(burst_percent) ? 0 : random.chance(70) ? random.range(1, 3) : random.range(4, 24);
+      void'(send(request, gap, KIND_PLAIN, random.chance(compare_hit_percent)));
+    end
+  endfunction
+
+  function automatic void memory_timing(int fill_min, int fill_max, int credit_min, int credit_max);
+    model.memory.fill_latency_min = fill_min;
+    model.memory.fill_latency_max = fill_max;
+    model.memory.credit_latency_min = credit_min;
+    model.memory.credit_latency_max = credit_max;
+  endfunction
+
+  // workload
+  task automatic test_workload();
+    int working_lines;
+    int requests;
+    int slice;
+    int per_slice [8];
+    int churn [8];
+    int line;
+    int quarter;
+    longint window_start;
+    longint window_end;
+    real start_ns;
+    real end_ns;
+    request_t request;
+
+    // Warm-up: every working line filled and dirty, with a short fill latency
+    working_lines = 24;
+    memory_timing(8, 8, 1, 2);
+    for (int index = 0; index < working_lines; index++)
+      for (slice = 0; slice < 8; slice++)
+        void'(send(atomic(OP_CAS, SIZE_128, atomic_addr(slice, 7 * index + 1, 16'h100 + index, index % 4, SIZE_128, 0),
+                          random_operand()), 1, KIND_PLAIN, 1));
+    wait_quiet();
+
+    // R10, R11: this window's activity gives the power per macro and the
+    // current for the IR analysis.
+    // Measured window: one 128-bit CAS per cycle over all slices; one in
+    // sixteen of a slice's atomics misses with a dirty victim, with L = 40
+    memory_timing(40, 40, 2, 4);
+    requests = 2000;
+    for (slice = 0; slice < 8; slice++) begin
+      per_slice[slice] = 0;
+      churn[slice] = 0;
+    end
+    for (int index = 0; index < requests + 800; index++) begin
+      slice = index % 8;
+      per_slice[slice]++;
+      quarter = (per_slice[slice] / 3) % 4;
+      if (per_slice[slice] % 16 == 0) begin
+        churn[slice]++;
+        request = atomic(OP_CAS, SIZE_128, atomic_addr(slice, 200 + churn[slice] % 4, 16'h4000 + churn[slice], quarter, SIZE_128, 0),
+                         random_operand());
+      end else begin
+        line = random.below(working_lines);
+        request = atomic(OP_CAS, SIZE_128, atomic_addr(slice, 7 * line + 1, 16'h100 + line, quarter, SIZE_128, 0), random_operand());
+      end
+      void'(send(request, 0, KIND_PLAIN, per_slice[slice] % 4 != 0));
+    end
+
+    while (source.size() == requests + 800)
+      @(posedge clk);
+    window_start = cycle;
+    start_ns = $realtime;
+    measuring = 1;
+    while (source.size() > 800)
+      @(posedge clk);
+    measuring = 0;
+    window_end = cycle;
+    end_ns = $realtime;
+    $display("FIGURE req_stall_cycles %0d", stall_cycles);
+    $display("FIGURE workload_start_ns %0.1f", start_ns);
+    $display("FIGURE workload_end_ns %0.1f", end_ns);
+    $display("workload window: %0d cycles, %0d requests", window_end - window_start, requests);
+
+    // R12: a flush under the sustained workload
+    wait_cycles(100);
+    flush_stall_cycles = 0;
+    flush();
+    $display("FIGURE flush_stall_cycles %0d", flush_stall_cycles);
+    $display("flush under the workload took %0d cycles", flush_cycles);
+    finish_run();
+  endtask
+
+  // latency
+  task automatic test_latency();
+    int slot;
+    int latency;
+    request_t request;
+
+    memory_timing(12, 12, 1, 1);
+    for (int slice = 0; slice < 8; slice++)
+      for (int line = 0; line < 4; line++)
+        void'(send(random_atomic(slice, 10 + line, 16'h20 + line, 0), 1));
+    wait_quiet();
+
+    // Isolated hits on every slice and quarter, arriving on both cycle parities
+    for (int round = 0; round < 4; round++)
+      for (int slice = 0; slice < 8; slice++)
+        for (int quarter = 0; quarter < 4; quarter++) begin
+          slot = random.below(4);
+          request = random_atomic(slice, 10 + slot, 16'h20 + slot, quarter);
+          void'(send(request, random.range(0, 1), KIND_HIT, random.chance(50)));
+          wait_quiet();
+          wait_cycles(random.range(0, 1));
+        end
+    $display("FIGURE hit_latency %0d", max_hit_latency);
+    $display("%0d isolated hits", hit_count);
+    finish_run();
+  endtask
+
+  function automatic real same_line_mean();
+    real mean;
+    if (same_line_edges.size() < 2)
+      return 99.0;
+    mean = real'(same_line_edges[same_line_edges.size() - 1] - same_line_edges[0]) / real'(same_line_edges.size() - 1);
+    same_line_edges.delete();
+    return mean;
+  endfunction
+
+  // same_line
+  task automatic test_same_line();
+    real quarter_mean;
+    real line_mean;
+    int slice;
+    int line_tag;
+    request_t request;
+
+    memory_timing(12, 12, 1, 1);
+    void'(send(random_atomic(3, 40, 16'h77, 1), 0));
+    wait_quiet();
+
+    // One quarter: every atomic takes the previous result as its old value
+    for (int index = 0; index < 64; index++) begin
+      request = atomic(OP_FETCH_ADD, SIZE_64, atomic_addr(3, 40, 16'h77, 1, SIZE_64, 0), random_operand());
+      void'(send(request, 0, KIND_SAME_LINE));
+    end
+    wait_quiet();
+    quarter_mean = same_line_mean();
+
+    // All quarters and sizes of one line
+    for (int index = 0; index < 64; index++)
+      void'(send(random_atomic(3, 40, 16'h77, random.below(4)), 0, KIND_SAME_LINE, random.chance(50)));
+    wait_quiet();
+    line_mean = same_line_mean();
+    $display("same-line interval: %0.3f on one quarter, %0.3f over the line", quarter_mean, line_mean);
+    $display("FIGURE same_line_interval %0.3f", quarter_mean > line_mean ? quarter_mean : line_mean);
+
+    // R2: all quarter pairs, on cold lines and then warm ones
+    for (int warm = 0; warm < 2; warm++)
+      for (int first = 0; first < 4; first++)
+        for (int second = 0; second < 4; second++) begin
+          slice = (4 * first + second) % 8;
+          line_tag = 16'h300 + 4 * first + second;
+          void'(send(random_atomic(slice, 60 + first, line_tag, first), 0, KIND_PLAIN, random.chance(50)));
+          void'(send(random_atomic(slice, 60 + first, line_tag, second), 0, KIND_PLAIN, random.chance(50)));
+          void'(send(random_atomic(slice, 60 + first, line_tag, first), 0, KIND_PLAIN, random.chance(50)));
+          void'(send(random_atomic(slice, 60 + first, line_tag, second), random.range(0, 3)));
+          wait_quiet();
+        end
+
+    // Mixed sizes and words on one quarter, back to back
+    for (int round = 0; round < 16; round++) begin
+      slice = round % 8;
+      for (int index = 0; index < 8; index++)
+        void'(send(random_atomic(slice, 80 + round / 8, 16'h400 + round % 2, round % 4), 0, KIND_PLAIN, random.chance(50)));
+      wait_quiet();
+    end
+    finish_run();
+  endtask
+
+  // R1: a hit on X, then a miss on Y in the same slot, at each spacing on the
+  // link, with X clean after a flush or dirty
+  task automatic hit_then_miss(bit dirty);
+    int slice [13];
+    int slot [13];
+    for (int spacing = 0; spacing <= 12; spacing++) begin
+      slice[spacing] = spacing % 8;
+      slot[spacing] = 100 + spacing + 16 * dirty;
+      void'(send(random_atomic(slice[spacing], slot[spacing], 16'h500 + spacing, random.below(4)), 0));
+    end
+    wait_quiet();
+    if (!dirty)
+      flush();
+    for (int spacing = 0; spacing <= 12; spacing++) begin
+      void'(send(random_atomic(slice[spacing], slot[spacing], 16'h500 + spacing, random.below(4)), 0, KIND_PLAIN, random.chance(50)));
+      void'(send(random_atomic(slice[spacing], slot[spacing], 16'h600 + spacing, random.below(4)), spacing));
+    end
+    wait_quiet();
+    for (int spacing = 0; spacing <= 12; spacing++)
+      void'(send(random_atomic(slice[spacing], slot[spacing], 16'h500 + spacing, random.below(4)), 0));
+    wait_quiet();
+  endtask
+
+  // random
+  task automatic test_random();
+    memory_timing(10, 40, 1, 6);
+    hit_then_miss(0);
+    hit_then_miss(1);
+
+    make_pools(5, 4, 3);
+    malformed_percent = 5;
+    compare_hit_percent = 50;
+    burst_percent = 70;
+    send_random(700);
+    finish_run();
+  endtask
+
+  // backpressure
+  task automatic test_backpressure();
+    model.memory.fill_gap_percent = 30;
+    memory_timing(20, 60, 5, 30);
+    cpl_ready_percent = 60;
+    cpl_stall_every = 300;
+    cpl_stall_min = 40;
+    cpl_stall_max = 250;
+    cpl_run_left = 100;
+
+    make_pools(6, 4, 3);
+    malformed_percent = 4;
+    compare_hit_percent = 50;
+    burst_percent = 80;
+    send_random(400);
+    wait_quiet();
+    cpl_ready_percent = 100;
+    cpl_stall_every = 0;
+    finish_run();
+  endtask
+
+  // flush
+  task automatic test_flush();
+    logic [15:0] watch_tag;
+    int line_tag;
+
+    // R3, R12: an old-epoch miss with a long fill under new-epoch traffic
+    // that fills the 64 held entries of its slice
+    memory_timing(10, 10, 1, 2);
+    for (int line = 0; line < 8; line++)
+      void'(send(random_atomic(2, 20 + line, 16'h700 + line, line % 4), 0));
+    wait_quiet();
+    memory_timing(150, 150, 1, 2);
+    void'(send(random_atomic(2, 60, 16'h7ff, 0), 0));
+    wait_sent();
+    wait_cycles(3);
+    start_flush();
+    for (int index = 0; index < 100; index++)
+      void'(send(random_atomic(2, 20 + index % 8, 16'h700 + index % 8, random.below(4)), 0, KIND_PLAIN, random.chance(50)));
+    for (int index = 0; index < 40; index++)
+      void'(send(random_atomic(index % 8, 30 + index % 5, 16'h710, random.below(4)), 0));
+    finish_flush();
+    wait_quiet();
+
+    // R7: new-epoch atomics to lines being drained, at each offset around the
+    // drain read; every slice drains 16 lines while the stream reaches them
+    memory_timing(10, 10, 1, 2);
+    for (int round = 0; round < 4; round++) begin
+      for (int line = 0; line < 16; line++)
+        for (int slice = 0; slice < 8; slice++)
+          void'(send(random_atomic(slice, 5 * line, 16'h800, random.below(4)), 0, KIND_PLAIN, 1));
+      wait_quiet();
+      start_flush();
+      wait_cycles(3 * round);
+      for (int line = 0; line < 16; line++)
+        for (int slice = 0; slice < 8; slice++)
+          void'(send(random_atomic(slice, 5 * line, 16'h800, random.below(4)), round % 2, KIND_PLAIN, 1));
+      finish_flush();
+      wait_quiet();
+    end
+
+    // Second review, case 2: slice 0 stalled behind a miss with old-epoch
+    // requests queued in the top, and an old-epoch miss to slice 1 next to the marker
+    memory_timing(120, 120, 1, 2);
+    for (int delay = 0; delay < 4; delay++) begin
+      line_tag = 16'h900 + delay;
+      for (int index = 0; index < 26; index++)
+        void'(send(random_atomic(0, 120 + delay, line_tag, random.below(4)), 0));
+      watch_tag = send(random_atomic(1, 140 + delay, line_tag, 0), 0, KIND_WATCH);
+      flush_after_tag = watch_tag;
+      flush_after_delay = delay;
+      flush_after_armed = 1;
+      for (int index = 0; index < 16; index++)
+        void'(send(random_atomic(index % 2, 120 + delay + 20 * (index % 2), line_tag, 1), 0));
+      while (!flush_wanted)
+        @(posedge clk);
+      finish_flush();
+      wait_quiet();
+    end
+    finish_run();
+  endtask
+
+  // Undo-log entry as read through LOG_WORD0 to LOG_WORD7
+  function automatic logic [31:0] log_word(log_entry_t entry, int word, int head);
+    case (word)
+      0, 1, 2, 3: return entry.old_quarter[32 * word +: 32];
+      4: return entry.address[31:0];
+      5: return {1'b1, entry.cas_match, entry.size, entry.tag, entry.epoch, entry.address[35:32]};
+      6: return {1'b1, 12'h0, entry.cas_match, entry.size, entry.tag};
+      default: return {24'h0, 8'(head)};
+    endcase
+  endfunction
+
+  task automatic check_log(int slice, int back, int first_word = 0, int last_word = 7);
+    log_entry_t entry;
+    int index;
+    if (!model.log_entry(slice, back, entry)) begin
+      model.fail($sformatf("bench: no known log entry %0d back in slice %0d", back, slice));
+      return;
+    end
+    index = (model.completed_of_slice[slice] - 1 - back) & 255;
+    write_ok(REG_LOG_SEL, {21'h0, 3'(slice), 8'(index)});
+    for (int word = first_word; word <= last_word; word++)
+      expect_read(REG_LOG_WORD0 + 8'(4 * word), log_word(entry, word, model.completed_of_slice[slice] & 255), '1,
+                  $sformatf("LOG_WORD%0d of slice %0d entry %0d", word, slice, index));
+  endtask
+
+  task automatic write_ok(logic [7:0] address, logic [31:0] data);
+    bit error;
+    register_write(address, data, error);
+    if (error)
+      model.fail($sformatf("write of %h to %h gave ERROR", data, address));
+  endtask
+
+  task automatic check_counters(string when);
+    expect_read(REG_CPL_COUNT, 32'(completions_since_reset), '1, {"CPL_COUNT ", when});
+    expect_read(REG_FLUSH_COUNT, 32'(flush_acks), '1, {"FLUSH_COUNT ", when});
+    expect_read(REG_STATUS, {8'h0, 8'(model.epoch), flush_acks > 0 ? 8'hff : 8'h00, 8'h00}, '1, {"STATUS ", when});
+  endtask
+
+  // ahb
+  task automatic test_ahb();
+    logic [31:0] value;
+    logic [31:0] data;
+    bit error;
+    pac_ahb_transfer transfers[$];
+    pac_ahb_transfer transfer;
+    logic [7:0] unmapped[8] = '{8'h14, 8'h18, 8'h1c, 8'h40, 8'h44, 8'h80, 8'hc0, 8'hfc};
+
+    expect_read(REG_ID, ID_VALUE, '1, "ID");
+    expect_read(REG_LOG_SEL, 0, '1, "LOG_SEL after reset");
+    check_counters("after reset");
+
+    // A flush with no traffic moves the epoch and the flush count
+    flush();
+    check_counters("after a flush");
+
+    // Undo-log readback of the last entries of every slice
+    memory_timing(10, 10, 1, 1);
+    for (int index = 0; index < 96; index++)
+      void'(send(random_atomic(index % 8, 30 + index % 3, 16'ha00 + index % 2, random.below(4)), random.range(0, 2), KIND_PLAIN,
+                 random.chance(50)));
+    wait_quiet();
+    check_counters("after traffic");
+    for (int slice = 0; slice < 8; slice++)
+      check_log(slice, 0, slice % 3 == 0 ? 0 : 4, 7);
+    check_log(5, 1);
+    check_log(5, 2, 3, 6);
+
+    // LOG_SEL keeps what was written
+    for (int round = 0; round < 4; round++) begin
+      value = {21'h0, 11'(random.next())};
+      write_ok(REG_LOG_SEL, round == 0 ? 32'hffff_ffff : value);
+      expect_read(REG_LOG_SEL, round == 0 ? 32'h0000_07ff : value, '1, "LOG_SEL");
+    end
+
+    // ERROR responses leave the registers as they were
+    for (int size = 0; size < 8; size++)
+      if (size != HSIZE_WORD) begin
+        expect_error(0, REG_ID, 3'(size));
+        expect_error(1, REG_LOG_SEL, 3'(size));
+      end
+    expect_error(0, REG_ID + 8'h1);
+    expect_error(0, REG_STATUS + 8'h2);
+    expect_error(1, REG_LOG_SEL + 8'h3);
+    foreach (unmapped[index]) begin
+      expect_error(0, unmapped[index]);
+      expect_error(1, unmapped[index]);
+    end
+    expect_error(1, REG_ID);
+    expect_error(1, REG_STATUS);
+    expect_error(1, REG_FLUSH_COUNT);
+    expect_error(1, REG_CPL_COUNT);
+    for (int word = 0; word < 8; word++)
+      expect_error(1, REG_LOG_WORD0 + 8'(4 * word));
+    expect_read(REG_LOG_SEL, value, '1, "LOG_SEL after ERROR responses");
+    expect_read(REG_ID, ID_VALUE, '1, "ID after ERROR responses");
+    check_counters("after ERROR responses");
+
+    // Back-to-back transfers, IDLE transfers and an ERROR in the middle
+    for (int index = 0; index < 12; index++) begin
+      case (index % 4)
+        0: transfer = new(1, REG_LOG_SEL, 32'(index));
+        1: transfer = new(0, REG_LOG_SEL);
+        2: transfer = new(1, REG_STATUS, 0);
+        default: begin
+          transfer = new(0, REG_ID);
+          transfer.idle_selected = index % 8 == 3;
+        end
+      endcase
+      transfers.push_back(transfer);
+      u_ahb.queue.push_back(transfer);
+    end
+    while (!transfers[transfers.size() - 1].done)
+      @(posedge hclk);
+    foreach (transfers[index]) begin
+      transfer = transfers[index];
+      if (transfer.idle_selected)
+        continue;
+      if (transfer.address == REG_STATUS && !transfer.error)
+        model.fail("back-to-back write to STATUS gave OKAY");
+      if (transfer.address != REG_STATUS && transfer.error)
+        model.fail($sformatf("back-to-back transfer to %h gave ERROR", transfer.address));
+      if (transfer.address == REG_LOG_SEL && !transfer.write && transfer.read_data[10:0] !== 11'(index - 1))
+        model.fail($sformatf("back-to-back read of LOG_SEL gave %h after writing %h", transfer.read_data, index - 1));
+      if (transfer.address == REG_ID && transfer.read_data !== ID_VALUE)
+        model.fail($sformatf("back-to-back read of ID gave %h", transfer.read_data));
+    end
+
+    // STATUS while the controllers hold the flush
+    model.memory.flush_latency_min = 300;
+    model.memory.flush_latency_max = 300;
+    start_flush();
+    wait_cycles(40);
+    expect_read(REG_STATUS, {8'h0, 8'(model.epoch), 8'hff, 8'h01}, '1, "STATUS during a flush");
+    finish_flush();
+    model.memory.flush_latency_min = 4;
+    model.memory.flush_latency_max = 4;
+    check_counters("after the second flush");
+    finish_run();
+  endtask
+
+  // slot
+  task automatic test_slot();
+    logic [15:0] miss_tag;
+    int latency;
+    int bound;
+
+    // Second review, case 3: a miss to X on slot s amid hits to Y on slot s every two cycles
+    memory_timing(40, 40, 1, 2);
+    bound = 40 + 32;
+    for (int round = 0; round < 4; round++) begin
+      void'(send(random_atomic(5, 77 + round, 16'hb00, 0), 0));
+      wait_quiet();
+      for (int index = 0; index < 160; index++) begin
+        if (index == 40 + 7 * round) begin
+          miss_tag = send(random_atomic(5, 77 + round, 16'hb01 + round, random.below(4)), 1, KIND_WATCH);
+        end else begin
+          void'(send(random_atomic(5, 77 + round, 16'hb00, random.below(4)), 1, KIND_PLAIN, random.chance(50)));
+        end
+      end
+      wait_quiet();
+      if (!completed_edge.exists(miss_tag))
+        model.fail("the miss amid hits on its slot did not complete");
+      else begin
+        latency = watch_latency[miss_tag];
+        $display("miss amid same-slot hits completed after %0d cycles", latency);
+        if (latency > bound)
+          model.fail($sformatf("the miss amid hits on its slot took %0d cycles, over %0d", latency, bound));
+      end
+    end
+
+    // R5: fills and write-backs while one quarter takes back-to-back atomics
+    memory_timing(12, 30, 1, 3);
+    for (int index = 0; index < 400; index++) begin
+      if (index % 6 == 5)
+        void'(send(random_atomic(6, 91 + index % 9, 16'hc00 + index / 9, random.below(4)), 0, KIND_PLAIN, 1));
+      else
+        void'(send(atomic(OP_FETCH_ADD, SIZE_64, atomic_addr(6, 90, 16'hc00, 2, SIZE_64, index % 2), random_operand()), 0));
+    end
+    finish_run();
+  endtask
+
+  // powerfail
+  task automatic test_powerfail();
+    string problem;
+
+    // Second review, case 1, and R6: the link stops, a forced flush is acknowledged,
+    // the log is read, and only then does rst_n fall
+    memory_timing(10, 30, 1, 3);
+    make_pools(8, 6, 2);
+    malformed_percent = 2;
+    compare_hit_percent = 60;
+    burst_percent = 70;
+    send_random(400);
+    wait_quiet();
+    flush();
+    for (int slice = 0, checked = 0; slice < 8 && checked < 2; slice++)
+      if (model.completed_of_slice[slice] > 0) begin
+        check_log(slice, 0, checked == 0 ? 0 : 4, checked == 0 ? 7 : 6);
+        checked++;
+      end
+    problem = model.check_all_durable();
+    if (problem != "")
+      model.fail({"after the forced flush: ", problem});
+    core_reset();
+    wait_cycles(2);
+
+    // Every quarter reads back as it was before the reset
+    foreach (model.dram[line])
+      for (int quarter = 0; quarter < 4; quarter++)
+        void'(send(atomic(OP_CAS, SIZE_128, {line, 2'(quarter), 4'h0}, random_operand()), 0, KIND_PLAIN, 1));
+    finish_run();
+  endtask
+
+  // Register access near a core reset, judged by the hclk edge at which its
+  // address phase was sampled, counted from the edges at which rst_n fell and rose
+  function automatic void check_near_core_reset(pac_ahb_transfer transfer, bit served, string what);
+    longint after_fall;
+    longint after_rise;
+    if (transfer.aborted || !transfer.done)
+      return;
+    after_fall = transfer.address_edge - rst_fall_hedge;
+    after_rise = transfer.address_edge - rst_rise_hedge;
+    if (rst_rise_hedge <= rst_fall_hedge || after_rise <= 0) begin
+      if (after_fall >= 4 && !transfer.error)
+        model.fail($sformatf("%s sampled %0d hclk edges into the core reset gave OKAY", what, after_fall));
+    end else if (after_rise == 1 && !transfer.error) begin
+      model.fail($sformatf("%s sampled at the first hclk edge after rst_n rose gave OKAY", what));
+    end else if (after_rise >= 4 && served && transfer.error) begin
+      model.fail($sformatf("%s sampled %0d hclk edges after rst_n rose gave ERROR", what, after_rise));
+    end
+  endfunction
+
+  task automatic access_near_reset(pac_ahb_transfer transfer, string what);
+    u_ahb.run(transfer);
+    check_near_core_reset(transfer, 1, what);
+  endtask
+
+  // A write retried until the core side serves it, then read back
+  task automatic write_when_ready(logic [7:0] address, logic [31:0] data, int attempts, string when);
+    pac_ahb_transfer transfer;
+    for (int attempt = 0; attempt < attempts; attempt++) begin
+      transfer = new(1, address, data);
+      access_near_reset(transfer, {"write ", when});
+      if (!transfer.error && !transfer.aborted)
+        return;
+    end
+    model.fail($sformatf("write of %h still gave ERROR after %0d attempts %s", address, attempts, when));
+  endtask
+
+  // reset_core
+  task automatic test_reset_core();
+    pac_ahb_transfer first_write;
+    pac_ahb_transfer first_read;
+    pac_ahb_transfer during;
+    pac_ahb_transfer after;
+    logic [31:0] value;
+    real release_ns;
+    int length;
+
+    memory_timing(10, 30, 1, 3);
+    make_pools(8, 5, 3);
+    malformed_percent = 3;
+    compare_hit_percent = 50;
+    burst_percent = 70;
+    for (int round = 0; round < 6; round++) begin
+      value = {21'h0, 11'(random.next() | 1)};
+      write_when_ready(REG_LOG_SEL, value, 4, "before rst_n");
+      send_random(250);
+      wait_cycles(random.range(40, 200));
+      if (round == 2)
+        start_flush();
+      length = round == 0 ? CORE_RESET_CLK : round == 3 ? 60 : random.range(CORE_RESET_CLK, 40);
+
+      // R6: rst_n alone in mid-traffic; the bench's memory reverts to the controllers
+      fork
+        core_reset(length);
+        if (round == 3) begin
+          wait_cycles(24);
+          during = new(0, REG_CPL_COUNT);
+          access_near_reset(during, "CPL_COUNT read during rst_n");
+        end
+        begin
+          // R8: a write and a read whose address phases follow the release at once
+          @(negedge clk);
+          while (reset_clk_remaining > 12)
+            @(negedge clk);
+          release_ns = clk_edge_ns + reset_clk_remaining * clk_period_ns + clk_high_ns;
+          first_write = new(1, REG_LOG_SEL, value ^ 32'h5);
+          first_write.not_before_ns = release_ns;
+          first_read = new(0, REG_LOG_SEL);
+          first_read.not_before_ns = release_ns;
+          u_ahb.queue.push_back(first_write);
+          u_ahb.queue.push_back(first_read);
+          while (!first_read.done)
+            @(posedge hclk);
+        end
+      join
+      check_near_core_reset(first_write, 1, "LOG_SEL write after rst_n");
+      check_near_core_reset(first_read, 1, "LOG_SEL read after rst_n");
+      if (first_write.address_edge - rst_rise_hedge != 1)
+        model.fail($sformatf("bench: the first write after rst_n was sampled at hclk edge %0d after the release",
+                             first_write.address_edge - rst_rise_hedge));
+      if (!first_read.error && first_read.read_data !== 32'h0)
+        model.fail($sformatf("LOG_SEL read %h after rst_n, expected the reset value 0", first_read.read_data));
+
+      // Served again from the fourth hclk edge on, with LOG_SEL cleared
+      after = new(0, REG_LOG_SEL);
+      access_near_reset(after, "LOG_SEL read after rst_n");
+      if (!after.error && after.read_data !== 32'h0)
+        model.fail($sformatf("LOG_SEL read %h after rst_n, expected the reset value 0", after.read_data));
+      write_when_ready(REG_LOG_SEL, value, 8, "after rst_n");
+      expect_read(REG_LOG_SEL, value, '1, "LOG_SEL after rst_n");
+      wait_quiet();
+      check_counters("after a core reset");
+    end
+
+    // A flush requested in the first cycle after the reset starts once the core is out of it
+    fork
+      core_reset();
+      begin
+        @(negedge clk);
+        flush_wanted = 1;
+      end
+    join
+    finish_flush();
+    check_counters("after a flush from the first cycle");
+    finish_run();
+  endtask
+
+  // reset_fabric
+  task automatic test_reset_fabric();
+    pac_ahb_transfer interrupted;
+    pac_ahb_transfer first_write;
+    pac_ahb_transfer first_read;
+    logic [31:0] value;
+
+    memory_timing(10, 30, 1, 3);
+    make_pools(8, 5, 3);
+    malformed_percent = 3;
+    compare_hit_percent = 50;
+    burst_percent = 70;
+    send_random(500);
+    for (int round = 0; round < 8; round++) begin
+      interrupted = new(round % 2, round % 2 ? REG_LOG_SEL : REG_CPL_COUNT, 32'(round));
+      u_ahb.queue.push_back(interrupted);
+      repeat (round % 5) @(posedge hclk);
+      #(clk_period_ns * (round % 3));
+
+      // hresetn alone while the link runs; the transfer may be cut off
+      u_ahb.start_reset(FABRIC_RESET_HCLK);
+
+      // R8: a write and a read queued so that they start in the first cycle after hresetn
+      value = {21'h0, 11'(random.next())};
+      first_write = new(1, REG_LOG_SEL, value);
+      first_read = new(0, REG_LOG_SEL);
+      @(posedge hclk);
+      u_ahb.queue.delete();
+      u_ahb.queue.push_back(first_write);
+      u_ahb.queue.push_back(first_read);
+      while (!first_read.done)
+        @(posedge hclk);
+      if (first_write.error || first_read.error)
+        model.fail("a register access in the first cycle after hresetn gave ERROR");
+      else if (first_read.read_data[10:0] !== value[10:0])
+        model.fail($sformatf("LOG_SEL read %h after writing %h in the first cycle after hresetn", first_read.read_data, value));
+      expect_read(REG_ID, ID_VALUE, '1, "ID after hresetn");
+      wait_cycles(random.range(10, 80));
+    end
+    wait_quiet();
+    check_counters("after the fabric resets");
+    finish_run();
+  endtask
+
+  // A read retried until the core side serves it
+  task automatic read_when_ready(logic [7:0] address, output logic [31:0] data, input string when);
+    pac_ahb_transfer transfer;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      transfer = new(0, address);
+      access_near_reset(transfer, {"read ", when});
+      if (!transfer.error && !transfer.aborted) begin
+        data = transfer.read_data;
+        return;
+      end
+    end
+    data = 'x;
+    model.fail($sformatf("read of %h still gave ERROR after 8 attempts %s", address, when));
+  endtask
+
+  // reset_min
+  task automatic test_reset_min();
+    pac_ahb_transfer transfer;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] log_sel;
+    int offsets;
+
+    // The power-on reset of every run already applies both resets together
+    // at their minimum length to whatever state the design starts in.
+    memory_timing(8, 8, 1, 1);
+    offsets = 28;
+    log_sel = 0;
+    for (int which = 0; which < 3; which++)
+      for (int offset = 0; offset < offsets; offset++) begin
+        case (offset % 3)
+          0: transfer = new(1, REG_LOG_SEL, 32'(offset + 1));
+          1: transfer = new(0, REG_CPL_COUNT);
+          default: transfer = new(0, REG_ID);
+        endcase
+        u_ahb.queue.push_back(transfer);
+        while (transfer.started == 0 && !transfer.done)
+          @(posedge hclk);
+        @(posedge hclk);
+        #(clk_period_ns * offset);
+
+        // Resets at their minimum length in each core cycle of the crossing
+        case (which)
+          0: core_reset();
+          1: u_ahb.fabric_reset(FABRIC_RESET_HCLK);
+          default: fork
+            core_reset();
+            u_ahb.fabric_reset(FABRIC_RESET_HCLK);
+          join
+        endcase
+        while (!transfer.done)
+          @(posedge hclk);
+        if (which != 1)
+          check_near_core_reset(transfer, 1, "access across rst_n");
+        if (transfer.address == REG_ID && !transfer.error && !transfer.aborted && transfer.read_data !== ID_VALUE)
+          model.fail($sformatf("ID read %h across a reset", transfer.read_data));
+
+        // LOG_SEL is cleared by the core reset, and an interrupted write
+        // never lands after it; hresetn alone leaves either value
+        read_when_ready(REG_LOG_SEL, data, "after a minimum reset");
+        if (which != 1 && data !== 32'h0)
+          model.fail($sformatf("LOG_SEL read %h after a core reset", data));
+        if (which == 1 && data !== log_sel && !(transfer.write && data === transfer.write_data))
+          model.fail($sformatf("LOG_SEL read %h after hresetn, expected %h or the interrupted write's %h",
+                               data, log_sel, transfer.write_data));
+        log_sel = data;
+
+        // Both domains carry traffic again
+        if (offset % 7 == 0) begin
+          value = {21'h0, 11'(random.next())};
+          write_when_ready(REG_LOG_SEL, value, 8, "after a minimum reset");
+          expect_read(REG_LOG_SEL, value, '1, "LOG_SEL after a minimum reset");
+          log_sel = value;
+          for (int index = 0; index < 3; index++)
+            void'(send(random_atomic(random.below(8), random.below(4), 16'hd00, random.below(4)), 0, KIND_PLAIN, 1));
+          wait_quiet();
+        end
+      end
+    finish_run();
+  endtask
+
+  initial begin
+    int name_hash;
+    model = new;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($value$plusargs("max_errors=%d", model.max_errors));
+    name_hash = 0;
+    for (int index = 0; index < test_name.len(); index++)
+      name_hash = name_hash * 31 + test_name[index];
+    random = new({32'(seed), 32'(name_hash)});
+    malformed_percent = 0;
+    compare_hit_percent = 50;
+    burst_percent = 50;
+
+    // Credits are returned from the controllers' depth at each core reset
+    if (test_name == "backpressure") begin
+      model.memory.read_depth = 1;
+      model.memory.write_depth = 2;
+    end
+
+    // Power-on: the register port serves accesses sampled from the fourth hclk edge after rst_n rises
+    while (rst_n !== 1'b1 || hresetn !== 1'b1 || u_ahb.edges < rst_rise_hedge + 3)
+      @(posedge clk);
+    wait_cycles(2);
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "same_line": test_same_line();
+      "random": test_random();
+      "backpressure": test_backpressure();
+      "flush": test_flush();
+      "reset_core": test_reset_core();
+      "reset_fabric": test_reset_fabric();
+      "reset_min": test_reset_min();
+      "ahb": test_ahb();
+      "slot": test_slot();
+      "powerfail": test_powerfail();
+      default: begin
+        $display("BENCH FAIL no test named %s", test_name);
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
