@@ -1,0 +1,59 @@
+// Flush epoch, drain request and drained report of the slice.
+module pac_slice_flush
+  import pac_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  input  logic                   take_marker,
+  input  logic                   release_held,
+  input  logic                   old_busy,
+  input  logic                   scan_found,
+  input  logic                   engine_idle,
+
+  output logic [EPOCH_WIDTH-1:0] epoch_count,
+  output logic                   current_epoch,
+  output logic                   pending,
+  output logic                   drain_request,
+  output logic                   drained
+);
+
+  logic       draining;
+  logic [1:0] settle;
+
+  // The directory scan is registered, so it reflects the new epoch two cycles after the marker.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      epoch_count <= '0;
+      pending <= 1'b0;
+      draining <= 1'b0;
+      settle <= '0;
+      drained <= 1'b1;
+    end else begin
+      if (take_marker) begin
+        epoch_count <= epoch_count + 1'b1;
+        pending <= 1'b1;
+        draining <= 1'b1;
+        settle <= 2'd2;
+        drained <= 1'b0;
+      end else begin
+        if (release_held) begin
+          pending <= 1'b0;
+        end
+        if (settle != '0) begin
+          settle <= settle - 1'b1;
+        end
+        if (draining && (settle == '0) && !old_busy && !scan_found && engine_idle) begin
+          draining <= 1'b0;
+          drained <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign current_epoch = epoch_count[0];
+  assign drain_request = draining && (settle == '0) && !old_busy && scan_found;
+
+  release_after_drain : assert property (@(posedge clk) disable iff (!rst_n) !release_held || (pending && drained));
+
+endmodule

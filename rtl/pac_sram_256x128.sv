@@ -1,0 +1,20 @@
+// Single-port 256x128 SRAM wrapper; read data is valid the cycle after a read
+module pac_sram_256x128 (
+  input  logic         clk,
+  input  logic         read,
+  input  logic         write,
+  input  logic [7:0]   address,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  fakeram_256x128 u_ram (
+    .clk    (clk),
+    .ce_in  (read | write),
+    .we_in  (write),
+    .addr_in(address),
+    .wd_in  (write_data),
+    .rd_out (read_data)
+  );
+
+endmodule
