@@ -52,7 +52,7 @@ package pac_pkg;
   localparam logic [2:0] STATUS_UR = 3'b001;
 
   // slice sizes
-  localparam int FWD_DEPTH_DEFAULT = 16;
+  localparam int FWD_DEPTH_DEFAULT = 8;
   localparam int INGRESS_DEPTH = 4;
   localparam int HELD_DEPTH = 64;
   localparam int LOG_DEPTH = 256;

@@ -57,6 +57,18 @@ module pac_slice
   // scan chains are stitched after placement
   assign scan_out = '0;
 
+  // Reset. The top's rst_n reaches about 2,000 flops here, so we register it once and reset the slice from
+  // that register. The port registers also see rst_n itself, so the ports stay quiet while either is low,
+  // and the assertions wait for both, so they stay quiet before the first reset has acted.
+  logic reset_n;
+  logic port_reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  assign port_reset_n = rst_n && reset_n;
+
   // ingress head
   logic                     head_valid;
   logic                     head_mark;
@@ -129,6 +141,7 @@ module pac_slice
   logic                     pending;
   logic                     drain_request;
   logic                     take_marker;
+  logic                     mark_accepted;
   logic                     old_busy;
   logic                     execute_old_busy;
 
@@ -188,7 +201,8 @@ module pac_slice
 
   pac_slice_ingress u_ingress (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
+    .port_rst_n  (port_reset_n),
     .scan_en     (scan_en),
     .in_valid    (in_valid),
     .in_ready    (in_ready),
@@ -201,6 +215,7 @@ module pac_slice
     .in_operand  (in_operand),
     .in_bad      (in_bad),
     .pop         (head_pop),
+    .mark_accepted(mark_accepted),
     .next_head_slot(next_head_slot),
     .head_valid  (head_valid),
     .head_mark   (head_mark),
@@ -217,7 +232,8 @@ module pac_slice
     .FWD_DEPTH(FWD_DEPTH)
   ) u_table (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
+    .port_rst_n      (port_reset_n),
     .scan_en         (scan_en),
     .current_epoch   (current_epoch),
     .engine_free     (engine_free),
@@ -259,7 +275,8 @@ module pac_slice
 
   pac_slice_directory u_directory (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
+    .port_rst_n    (port_reset_n),
     .scan_en       (scan_en),
     .current_epoch (current_epoch),
     .read_select   (directory_select),
@@ -284,7 +301,8 @@ module pac_slice
     .FWD_DEPTH(FWD_DEPTH)
   ) u_issue (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_n),
+    .port_rst_n         (port_reset_n),
     .even               (even),
     .head_valid         (head_valid),
     .next_head_slot     (next_head_slot),
@@ -361,7 +379,7 @@ module pac_slice
 
   pac_slice_execute u_execute (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_n),
     .scan_en             (scan_en),
     .even                (even),
     .current_epoch       (current_epoch),
@@ -404,7 +422,6 @@ module pac_slice
 
   pac_slice_write_buffer u_write_buffer (
     .clk          (clk),
-    .rst_n        (rst_n),
     .even         (even),
     .read         (buffer_read),
     .read_slot    (buffer_slot),
@@ -422,7 +439,8 @@ module pac_slice
 
   pac_slice_filldrain u_filldrain (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
+    .port_rst_n      (port_reset_n),
     .scan_en         (scan_en),
     .even            (even),
     .miss_start      (miss_start),
@@ -460,7 +478,9 @@ module pac_slice
 
   pac_slice_flush u_flush (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
+    .port_rst_n   (port_reset_n),
+    .mark_accepted(mark_accepted),
     .take_marker  (take_marker),
     .release_held (release_held),
     .old_busy     (old_busy),
@@ -475,7 +495,8 @@ module pac_slice
 
   pac_slice_undo_log u_undo_log (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
+    .port_rst_n     (port_reset_n),
     .even           (even),
     .write          (log_write),
     .write_data     (log_write_data),
@@ -494,7 +515,8 @@ module pac_slice
 
   pac_slice_cpl_queue u_cpl_queue (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
+    .port_rst_n        (port_reset_n),
     .scan_en           (scan_en),
     .even              (even),
     .current_epoch     (current_epoch),

@@ -7,6 +7,7 @@ module pac_slice_cpl_queue
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       port_rst_n,
   input  logic                       scan_en,
   input  logic                       even,
   input  logic                       current_epoch,
@@ -225,18 +226,12 @@ module pac_slice_cpl_queue
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
       spare_valid[0] <= 1'b0;
       spare_valid[1] <= 1'b0;
       spare_read <= 1'b0;
       spare_write <= 1'b0;
       out_used <= '0;
     end else begin
-      if (head_take) begin
-        out_valid <= 1'b1;
-      end else if (pop) begin
-        out_valid <= 1'b0;
-      end
       if (spare_take) begin
         spare_valid[spare_read] <= 1'b0;
         spare_read <= !spare_read;
@@ -246,6 +241,16 @@ module pac_slice_cpl_queue
         spare_write <= !spare_write;
       end
       out_used <= out_used + 3'(reserve_out) + 3'(held_pop) - 3'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      out_valid <= 1'b0;
+    end else if (head_take) begin
+      out_valid <= 1'b1;
+    end else if (pop) begin
+      out_valid <= 1'b0;
     end
   end
 
@@ -280,8 +285,8 @@ module pac_slice_cpl_queue
   assign out_space = (out_used != 3'(OUT_DEPTH));
 
   // one producer per cycle and never beyond the reserved room
-  one_push : assert property (@(posedge clk) disable iff (!rst_n) !(direct_push && rebuilding));
-  out_room : assert property (@(posedge clk) disable iff (!rst_n) out_used <= 3'(OUT_DEPTH));
-  held_room : assert property (@(posedge clk) disable iff (!rst_n) !held_push || (held_count != (HELD_POINTER_WIDTH + 1)'(HELD_DEPTH)));
+  one_push : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1) !(direct_push && rebuilding));
+  out_room : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1) out_used <= 3'(OUT_DEPTH));
+  held_room : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1) !held_push || (held_count != (HELD_POINTER_WIDTH + 1)'(HELD_DEPTH)));
 
 endmodule

@@ -7,6 +7,7 @@ module pac_slice_directory
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  port_rst_n,
   input  logic                  scan_en,
   input  logic                  current_epoch,
 
@@ -132,7 +133,7 @@ module pac_slice_directory
   end
 
   // a fill and a dirty mark never meet on one slot: the fill takes a skipped issue slot
-  fill_alone : assert property (@(posedge clk) disable iff (!rst_n)
+  fill_alone : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1)
     !(fill_write && mark_dirty && (fill_slot == mark_slot)));
 
 endmodule

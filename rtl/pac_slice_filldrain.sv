@@ -7,6 +7,7 @@ module pac_slice_filldrain
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       port_rst_n,
   input  logic                       scan_en,
   input  logic                       even,
 
@@ -205,7 +206,7 @@ module pac_slice_filldrain
 
   // write-back beats
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       mem_wr_valid <= 1'b0;
       mem_wr_last <= 1'b0;
     end else begin
@@ -232,9 +233,7 @@ module pac_slice_filldrain
       fill_requested <= 1'b0;
       fill_asked <= 1'b0;
       fill_beats <= 2'd0;
-      mem_rd_valid <= 1'b0;
     end else begin
-      mem_rd_valid <= send_read;
       if (engine_idle && even && miss_start && !drain_request) begin
         fill_requested <= 1'b1;
         fill_asked <= 1'b0;
@@ -250,6 +249,14 @@ module pac_slice_filldrain
           fill_beats <= fill_beats + 2'd1;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      mem_rd_valid <= 1'b0;
+    end else begin
+      mem_rd_valid <= send_read;
     end
   end
 
@@ -289,8 +296,8 @@ module pac_slice_filldrain
   end
 
   // a slot is refilled only after the victim's last write-back beat has gone
-  victim_before_fill : assert property (@(posedge clk) disable iff (!rst_n) !fill_update || !victim_pending);
-  skip_when_asked : assert property (@(posedge clk) disable iff (!rst_n) !skip || wants_skip);
-  fill_expected : assert property (@(posedge clk) disable iff (!rst_n) !mem_fill_valid || fill_beat);
+  victim_before_fill : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1) !fill_update || !victim_pending);
+  skip_when_asked : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1) !skip || wants_skip);
+  fill_expected : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1) !mem_fill_valid || fill_beat);
 
 endmodule

@@ -4,7 +4,9 @@ module pac_slice_flush
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   port_rst_n,
 
+  input  logic                   mark_accepted,
   input  logic                   take_marker,
   input  logic                   release_held,
   input  logic                   old_busy,
@@ -20,6 +22,9 @@ module pac_slice_flush
 
   logic       draining;
   logic [1:0] settle;
+  logic       drain_done;
+
+  assign drain_done = draining && !take_marker && (settle == '0) && !old_busy && !scan_found && engine_idle;
 
   // The directory scan is registered, so it reflects the new epoch two cycles after the marker.
   always_ff @(posedge clk) begin
@@ -28,14 +33,12 @@ module pac_slice_flush
       pending <= 1'b0;
       draining <= 1'b0;
       settle <= '0;
-      drained <= 1'b1;
     end else begin
       if (take_marker) begin
         epoch_count <= epoch_count + 1'b1;
         pending <= 1'b1;
         draining <= 1'b1;
         settle <= 2'd2;
-        drained <= 1'b0;
       end else begin
         if (release_held) begin
           pending <= 1'b0;
@@ -43,17 +46,27 @@ module pac_slice_flush
         if (settle != '0) begin
           settle <= settle - 1'b1;
         end
-        if (draining && (settle == '0) && !old_busy && !scan_found && engine_idle) begin
+        if (drain_done) begin
           draining <= 1'b0;
-          drained <= 1'b1;
         end
       end
+    end
+  end
+
+  // drained falls as the marker enters the ingress queue and rises when the epoch it closes is drained
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      drained <= 1'b0;
+    end else if (mark_accepted) begin
+      drained <= 1'b0;
+    end else if (drain_done) begin
+      drained <= 1'b1;
     end
   end
 
   assign current_epoch = epoch_count[0];
   assign drain_request = draining && (settle == '0) && !old_busy && scan_found;
 
-  release_after_drain : assert property (@(posedge clk) disable iff (!rst_n) !release_held || (pending && drained));
+  release_after_drain : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1) !release_held || (pending && drained));
 
 endmodule

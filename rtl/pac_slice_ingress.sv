@@ -4,6 +4,7 @@ module pac_slice_ingress
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     port_rst_n,
   input  logic                     scan_en,
 
   input  logic                     in_valid,
@@ -18,6 +19,7 @@ module pac_slice_ingress
   input  logic                     in_bad,
 
   input  logic                     pop,
+  output logic                     mark_accepted,
   output logic [SLOT_WIDTH-1:0]    next_head_slot,
   output logic                     head_valid,
   output logic                     head_mark,
@@ -49,7 +51,8 @@ module pac_slice_ingress
   logic [REQ_TAG_WIDTH-1:0] entry_tag     [DEPTH];
   logic [OPERAND_WIDTH-1:0] entry_operand [DEPTH];
 
-  assign push = in_valid && rst_n;
+  assign push = in_valid && port_rst_n;
+  assign mark_accepted = push && in_mark;
   assign pop_taken = pop && head_valid;
   assign count_next = count + POINTER_WIDTH'(push) - POINTER_WIDTH'(pop_taken);
 
@@ -59,7 +62,6 @@ module pac_slice_ingress
       head_pointer <= '0;
       tail_pointer <= '0;
       count <= '0;
-      in_ready <= 1'b0;
     end else begin
       if (push) begin
         tail_pointer <= tail_pointer + 1'b1;
@@ -68,6 +70,13 @@ module pac_slice_ingress
         head_pointer <= head_pointer + 1'b1;
       end
       count <= count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      in_ready <= 1'b0;
+    end else begin
       in_ready <= (count_next <= (POINTER_WIDTH + 1)'(DEPTH - 2));
     end
   end
@@ -94,7 +103,8 @@ module pac_slice_ingress
 
     always_ff @(posedge entry_clk) begin
       mark <= in_mark;
-      bad <= in_bad;
+      // The other fields of a marker beat are not driven, so its bad flag is cleared here.
+      bad <= in_bad && !in_mark;
       line <= in_line;
       word <= in_word;
       opcode <= in_opcode;
@@ -140,6 +150,6 @@ module pac_slice_ingress
   end
 
   // the top sends only while in_ready was high
-  no_overflow : assert property (@(posedge clk) disable iff (!rst_n) !in_valid || (count != (POINTER_WIDTH + 1)'(DEPTH)));
+  no_overflow : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1) !in_valid || (count != (POINTER_WIDTH + 1)'(DEPTH)));
 
 endmodule

@@ -9,6 +9,7 @@ module pac_slice_issue
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     port_rst_n,
   output logic                     even,
 
   input  logic                     head_valid,
@@ -227,7 +228,11 @@ module pac_slice_issue
   assign issue_held = held_bound;
   assign issue_forward = stage_atomic && (stage_slot == candidate_slot) && (stage_quarter == candidate_quarter);
 
+  // The engine reads or fills a slot only while no atomic of that slot is between issue and write.
+  // A drain write-back therefore sees every earlier write, and only later matches keep the line dirty.
+  slot_quiet : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1) !(skip && stage_atomic && (stage_slot == engine_slot)));
+
   // only one flush is open at a time
-  one_flush : assert property (@(posedge clk) disable iff (!rst_n) !take_marker || !pending);
+  one_flush : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1) !take_marker || !pending);
 
 endmodule

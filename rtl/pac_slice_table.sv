@@ -9,6 +9,7 @@ module pac_slice_table
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     port_rst_n,
   input  logic                     scan_en,
   input  logic                     current_epoch,
   input  logic                     engine_free,
@@ -218,6 +219,6 @@ module pac_slice_table
     end
   end
 
-  allocate_not_full : assert property (@(posedge clk) disable iff (!rst_n) !allocate || !full);
+  allocate_not_full : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1) !allocate || !full);
 
 endmodule

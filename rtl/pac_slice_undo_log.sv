@@ -5,6 +5,7 @@ module pac_slice_undo_log
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          port_rst_n,
   input  logic                          even,
 
   input  logic                          write,
@@ -74,7 +75,6 @@ module pac_slice_undo_log
     if (!rst_n) begin
       readback_pending <= 1'b0;
       readback_reading <= 1'b0;
-      log_rd_done <= 1'b0;
     end else begin
       if (log_rd_valid) begin
         readback_pending <= 1'b1;
@@ -82,6 +82,13 @@ module pac_slice_undo_log
         readback_pending <= 1'b0;
       end
       readback_reading <= meta_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      log_rd_done <= 1'b0;
+    end else begin
       log_rd_done <= readback_reading;
     end
   end
@@ -99,9 +106,9 @@ module pac_slice_undo_log
       3'd1: selected = old_data[63:32];
       3'd2: selected = old_data[95:64];
       3'd3: selected = old_data[127:96];
-      3'd4: selected = {meta_data[27:0], 4'b0};
-      3'd5: selected = {16'b0, meta_data[43:36], meta_data[35:28]};
-      3'd6: selected = {meta_data[63:62], 12'b0, meta_data[61:44]};
+      3'd4: selected = meta_data[31:0];
+      3'd5: selected = meta_data[63:32];
+      3'd6: selected = {meta_data[LOG_META_VALID_BIT], 12'b0, meta_data[LOG_META_MATCH_BIT:LOG_META_TAG_LSB]};
       default: selected = {24'b0, pointer};
     endcase
   end
@@ -112,10 +119,8 @@ module pac_slice_undo_log
     end
   end
 
-  // writes in even cycles, reads in odd cycles, one access per cycle on each macro
-  one_value_access : assert property (@(posedge clk) disable iff (!rst_n) !(value_read && write));
-  one_meta_access : assert property (@(posedge clk) disable iff (!rst_n) !(meta_read && write));
-  write_even : assert property (@(posedge clk) disable iff (!rst_n) !write || even);
-  one_readback : assert property (@(posedge clk) disable iff (!rst_n) !log_rd_valid || !readback_pending);
+  // writes in even cycles, reads in odd cycles
+  write_even : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1) !write || even);
+  one_readback : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1) !log_rd_valid || !readback_pending);
 
 endmodule

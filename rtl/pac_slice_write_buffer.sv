@@ -3,7 +3,6 @@ module pac_slice_write_buffer
   import pac_pkg::*;
 (
   input  logic                       clk,
-  input  logic                       rst_n,
   input  logic                       even,
 
   input  logic                       read,
@@ -45,9 +44,6 @@ module pac_slice_write_buffer
       .write_data(quarter_data),
       .read_data (read_data[quarter])
     );
-
-    // one access per cycle on the single port
-    one_access : assert property (@(posedge clk) disable iff (!rst_n) !(quarter_read && quarter_write));
   end
 
 endmodule

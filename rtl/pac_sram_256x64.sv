@@ -17,4 +17,8 @@ module pac_sram_256x64 (
     .rd_out (read_data)
   );
 
+  // The single port takes a read or a write in a cycle, never both. The case equality keeps the check
+  // quiet while the enables are still unknown before reset.
+  one_access : assert property (@(posedge clk) !(read === 1'b1 && write === 1'b1));
+
 endmodule
