@@ -93,6 +93,16 @@ module pac_top_regfile
   assign log_slice = log_select[10:8];
   assign log_answer = log_rd_done[log_slice];
 
+  // A slice does not know its own index, so address bits 8 to 6 of LOG_WORD4 are filled in here.
+  logic [LOG_DATA_WIDTH-1:0] log_answer_data;
+
+  always_comb begin
+    log_answer_data = log_rd_data[log_slice];
+    if (log_rd_word == 3'd4) begin
+      log_answer_data[4:2] = log_slice;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -145,7 +155,7 @@ module pac_top_regfile
     if (state == IDLE && request_seen && !access_write && !access_word[3]) begin
       access_rdata <= register_data;
     end else if (state == LOG_WAIT && log_answer) begin
-      access_rdata <= log_rd_data[log_slice];
+      access_rdata <= log_answer_data;
     end
   end
 
