@@ -225,7 +225,10 @@ module pac_ahb_master #(
   function automatic void drive_step();
     if (!next_hresetn)
       abort(address_phase);
-    if (address_phase == null && queue.size() > 0 && next_hresetn
+    // Nested rather than one condition: Verilator 5.046 drops the null test from the joined form
+    // and then overwrites a transfer held in its address phase.
+    if (address_phase != null) begin
+    end else if (queue.size() > 0 && next_hresetn
         && edge_time + edge_period > queue[0].not_before_ns) begin
       if (idle_count < queue[0].idle_before) begin
         idle_count++;
