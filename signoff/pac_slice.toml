@@ -1,2 +1,47 @@
 include = "signoff/pac_slice.limits.toml"
 design = "designs/pac_slice.json"
+
+[files]
+synth = "build/synth/pac_slice/synth.v"
+
+# Sign-off holds scan_en by mode; the layout flow reads the functional SDC with scan_en free.
+[[mode]]
+name = "func"
+sdc = ["constraints/pac_slice_func.sdc"]
+vars = { SCAN_EN = "0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pac_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# The slice's own port budgets: 0.6 ns outside on the spine and memory edges, driven and loaded
+# as the top's ports are.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+# While shifting, the top's scan ports take 4.0 ns and the wire across the spine up to 1.0 ns.
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in the scan flip-flops after the floorplan and stitches four chains after global placement"
