@@ -5,7 +5,8 @@ Design Review
 The plan was reviewed before any design work, from the requirements and the plan alone. Each finding
 was shown with a concrete failing case, and the plan was fixed before the RTL was written. Rows R1 to
 R12 are the review's findings. Rows S1 to S3 were raised after those fixes had been folded into the
-specification. Runs named in the last column are testbench runs, selected with ``+test=NAME``.
+specification, and all three are handled in the design. Runs named in the last column are testbench
+runs, selected with ``+test=NAME``, and every one of them passes on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -46,10 +47,12 @@ specification. Runs named in the last column are testbench runs, selected with `
        by the controller as not yet persistent, so a power loss before the next flush loses A.
      - high
      - The controllers' write queues are in the persistence domain. A written-back line is durable once
-       its last beat is sent, and only then is its slot refilled. A global flush has the controllers
+       its last beat is sent, and only then is its slot refilled. The fill may be requested before that
+       beat, but its data is written into the slot only after it. A global flush has the controllers
        write their queues to the media.
-     - assertion in every run that no slot is refilled before its victim's last beat, ``flush``,
-       ``powerfail``, protocol model check
+     - assertion in the slice in every run that no slot is refilled before its victim's last beat,
+       the bench's check of the part the ports show (every fill and later atomic returns the
+       written-back data), ``flush``, ``powerfail``, protocol model check
    * - R5
      - A reads at cycle c and writes at c+3, B reads at c+2 and writes at c+5. A fill that takes c+4
        delays C by one cycle, so C reads at c+5, on top of B's write to the single-port macro.
@@ -71,8 +74,9 @@ specification. Runs named in the last column are testbench runs, selected with `
        the drain skips L and the flush is acknowledged without the old data, or a write made after the
        drain read L is marked clean and dropped.
      - high
-     - A line keeps the oldest epoch of its unwritten data. A write-back clears the dirty bit only if no
-       atomic wrote the line after the write-back read it.
+     - A line keeps the oldest epoch of its unwritten data. A write-back leaves the line dirty, in the
+       new epoch, when an atomic matches the line between the drain read and the last beat or is in the
+       pipeline at the read (see M2).
      - ``flush`` (new-epoch atomics to lines being drained, at each offset around the drain read),
        pipeline model check
    * - R8
@@ -88,9 +92,10 @@ specification. Runs named in the last column are testbench runs, selected with `
        logic and the SRAM hold buffers the cells take about 6,360 um2, so an outline of 116 by 186 um
        starts at 65% instead of 53%.
      - high
-     - The outline is derived from the area after the scan swap, hold buffers included. That gives about
-       129 by 206 um and a die of about 586 by 462 um, both plan figures from the estimate.
-     - floorplan check in CI, utilization recorded at the first synthesis
+     - The outline is derived from the area after the scan swap, hold buffers included. The plan's
+       estimate gave 129 by 206 um. The first placement, at the synthesized size, gives a slice of
+       143.370 by 228.192 um starting at 52.97% and a die of 607.216 by 510.469 um.
+     - floorplan check in CI, utilization recorded at the first placement
    * - R10
      - With one source point per bump, the top's drop alone comes to about 3.3%, above the whole 2.4%
        allowed at the workload's power.
@@ -118,28 +123,61 @@ specification. Runs named in the last column are testbench runs, selected with `
      - No sequence is given for a power failure. A system that asserts ``rst_n`` or drops power as soon
        as it detects the failure loses results whose completions were already returned.
      - high
-     - Power-fail sequence. Hold-up power keeps the block, its clocks and the controllers running until
-       a forced flush is acknowledged and, if wanted, the log is read out. Only then may power or
-       ``rst_n`` fall.
+     - Handled as a rule of the specification (interface specification, section Power-fail sequence).
+       Hold-up power keeps the block, its clocks and the controllers running until a forced flush is
+       acknowledged and, if wanted, the log is read out. Only then may power or ``rst_n`` fall.
      - ``powerfail`` (flush, then core reset, with no loss)
    * - S2
      - Slice 0 is stalled with old-epoch requests still queued in the top when a flush arrives. Slice 1
        reports drained before an old-epoch miss for it, queued behind slice 0's requests, has even
        reached it, and ``flush_ack`` rises before that miss is written.
      - high
-     - The flush marker travels in the request stream to every slice, behind every old-epoch request.
-       A slice reports drained only after it has taken the marker and drained.
+     - Built into the design before the RTL. The flush marker travels in the request stream to every
+       slice, behind every old-epoch request. A slice reports drained only after it has taken the marker
+       and drained.
      - ``flush`` (slice 0 stalled, an old-epoch miss to slice 1 in the marker window), protocol model
        check
    * - S3
      - With ordering per line, a miss M to line X on slot s waits for its slot to be free of atomics in
        flight. Hits to line Y on slot s every two cycles keep it busy, so M never completes.
      - high
-     - Ordering per slot. Atomics that arrive after a parked atomic of their slot park behind it, the
-       miss owns the slot's fill, and parked atomics replay ahead of the ingress queue.
+     - Built into the design before the RTL. Atomics are ordered per slot. Atomics that arrive after a
+       parked atomic of their slot park behind it, the miss owns the slot's fill, and parked atomics
+       replay ahead of the ingress queue.
      - ``slot`` (completion within the bound of the interface specification), pipeline model check
 
-What the model checks add
-=========================
+Model checks
+============
 
-The model-check results are recorded in the specification, section Model checks.
+The flush protocol and the slice pipeline were model-checked in Murphi before their RTL was written,
+at the smallest sizes at which requests collide. The models and their results are described in the
+document Model checks. They found the two faults below, and the specification was settled to remove
+them before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - ``drained`` is still high from the previous flush. A flush starts while the marker waits behind
+       old-epoch requests in slice 0's ingress queue. The sequencer sees every slice drained, the
+       controllers flush, and ``flush_ack`` rises while the old requests and the marker are still
+       queued.
+     - high
+     - ``drained`` falls in the cycle after the slice accepts the marker beat at its input. The
+       sequencer counts a slice only after it has sent the marker and seen ``drained`` low, then high.
+     - flush protocol model check, ``flush``
+   * - M2
+     - Line X is dirty in epoch 0. The drain reads X at cycle *d*, and a new-epoch FetchAdd to X matches
+       at *d* + 2 and executes at *d* + 4, the cycle of the last beat. Its write lands at *d* + 5, after
+       the last beat has cleared dirty, so X is clean but differs from memory and the result is lost at
+       the next eviction.
+     - high
+     - Any match of the line from the drain read to the last beat (inclusive), and any atomic of the
+       line in the pipeline at the read, keeps the line dirty in the new epoch.
+     - slice pipeline model check, ``flush`` (new-epoch atomics at each offset around the drain read)

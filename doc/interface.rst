@@ -108,7 +108,9 @@ Every atomic returns *old*, including a CAS that fails its compare.
 A request is malformed when its opcode is 3, its size is 3, it is a 128-bit FetchAdd or Swap, or its
 address is not aligned to its size (``addr[1:0]``, ``addr[2:0]`` or ``addr[3:0]`` not zero for 32, 64
 or 128 bits). A malformed request does not access memory and writes no log entry. Its completion has
-status UR, data 0, ``cas_match`` 0, and the tag and size field as received.
+status UR, data 0, ``cas_match`` 0, and the tag and size field as received. It goes to the slice
+that its address bits 8 to 6 select and takes an issue slot there, so its completion is ordered among
+that slice's completions like an atomic, and it is held during a flush like an atomic of its epoch.
 
 Completion link
 ===============
@@ -130,7 +132,7 @@ is reused gets one completion per request.
 
 The latency of a request is counted in ``clk`` edges, from the edge at which it is transferred on the
 request link to the first edge at which ``cpl_valid`` is high with its completion. An isolated hit, with
-``cpl_ready`` high, has a latency of 10 or 11 cycles, depending on the issue phase, and never more
+``cpl_ready`` high, has a latency of 9 or 10 cycles, depending on the issue phase, and never more
 than 12.
 
 Flush handshake
@@ -222,7 +224,7 @@ Offset   Name          Type  Content
 0x24     LOG_WORD1     RO    old value bits [63:32]
 0x28     LOG_WORD2     RO    old value bits [95:64]
 0x2C     LOG_WORD3     RO    old value bits [127:96]
-0x30     LOG_WORD4     RO    ``addr[35:4]``
+0x30     LOG_WORD4     RO    ``addr[35:4]``, with the slice index (``addr[8:6]``) in bits [4:2]
 0x34     LOG_WORD5     RO    [3:0] ``addr[39:36]``, [11:4] epoch, [27:12] tag, [29:28] size,
                              [30] ``cas_match``, [31] valid
 0x38     LOG_WORD6     RO    [15:0] tag, [17:16] size, [18] ``cas_match``, [31] valid
@@ -234,7 +236,9 @@ the epoch number. Flush pending is high from the epoch advance until ``flush_ack
 and CPL_COUNT wrap at 2\ :sup:`32`.
 
 An entry records the atomic's old quarter (the whole 128 bits), its address, the epoch number at which
-it was accepted, its tag, size and CAS result. Log entries are not cleared by a reset, so an entry that
+it was accepted, its tag, size and CAS result. A slice does not know its own index, so it stores
+zero in the slice bits of the address (bits [4:2] of word 4), and the register file fills them in
+from the slice field of LOG_SEL. Log entries are not cleared by a reset, so an entry that
 was not written since the last core reset has no defined content. Software reads the head first. Each
 LOG_WORD read fetches the entry afresh, so words read while the link is running can come from two
 different atomics when the entry is overwritten in between. The log is stable once the link is stopped
@@ -252,7 +256,7 @@ Port                Dir   Width  Meaning
 ``clk``             in    1      core clock
 ``rst_n``           in    1      synchronous reset, active low, synchronized and registered by the top
 ``in_valid``        in    1      request or marker beat from the top
-``in_ready``        out   1      register output, high while the ingress queue has room for two beats
+``in_ready``        out   1      register output, high only while the ingress queue has room for two beats
 ``in_mark``         in    1      this beat is the flush marker, the other fields are ignored
 ``in_line``         in    31     ``addr[39:9]``
 ``in_word``         in    4      ``addr[5:2]``
@@ -265,7 +269,7 @@ Port                Dir   Width  Meaning
 ``out_ready``       in    1      completion ready, a top register output
 ``out_data``        out   150    completion, in the layout of ``cpl_data``
 ``drained``         out   1      the epoch closed by the last marker is drained
-``release``         in    1      one-cycle pulse when ``flush_ack`` rises, held completions may leave
+``release_held``    in    1      one-cycle pulse when ``flush_ack`` rises, held completions may leave
 ``log_rd_valid``    in    1      one-cycle log read request
 ``log_rd_index``    in    8      log entry
 ``log_rd_word``     in    3      word 0 to 7, as LOG_WORD0 to LOG_WORD7
@@ -276,13 +280,21 @@ Port                Dir   Width  Meaning
 ``scan_out``        out   4      scan chain outputs
 ==================  ====  =====  ============================================================================
 
-A beat is transferred in every cycle in which ``in_valid`` is high. The top launches a beat only at an
-edge at which it samples ``in_ready`` high, and the slice keeps ``in_ready`` low unless it can take
-every beat that the top can launch before it sees ``in_ready`` fall.
+The slice registers ``rst_n`` once more at its input and resets its logic from that register, so it
+leaves reset one cycle after the top's column register releases it. Its port flip-flops
+(``in_ready``, ``out_valid``, ``mem_rd_valid``, ``mem_wr_valid``, ``mem_wr_last``, ``log_rd_done`` and
+``drained``) are held low by the pin and by the internal reset alike, so the ports stay quiet through
+that extra cycle.
 
-``drained`` is low after reset. It is low by the second cycle after a marker beat is transferred and
-stays low until the epoch closed by that marker is drained. It then stays high until the next marker.
-The top therefore counts a slice as drained only from the third cycle after its marker beat.
+A beat is transferred in every cycle in which ``in_valid`` is high. The top sends on a registered copy
+of ``in_ready``, so ``in_valid`` can be high in the cycle after ``in_ready`` fell. The slice raises
+``in_ready`` only while its ingress queue has room for two beats, which covers that one late beat.
+
+``drained`` is low after reset. It falls in the cycle after the slice accepts a marker beat at its input
+(``in_valid`` and ``in_mark`` high), not when the marker leaves the ingress queue. It rises when the
+epoch closed by that marker is drained and stays high until the next marker beat. ``drained`` can
+therefore still be high from the previous flush when a new flush starts. The top counts a slice as
+drained only after it has sent the slice its marker and seen ``drained`` low after it, then high.
 
 The top keeps at most one ``log_rd_valid`` outstanding per slice. The slice answers each with one
 ``log_rd_done`` pulse after a number of cycles that is not fixed.
@@ -322,6 +334,10 @@ Where requests meet
      - Fill beats are taken in every cycle. The fill is written into the write buffer in one issue slot
        in which no atomic issues. No atomic sees a partly filled line, because the atomics of that slot
        wait for the fill.
+   * - Fill request against the victim's write-back
+     - The fill request of a miss may be sent before the last write-back beat of its victim, since the
+       two lines differ. The fill data is written into the slot only after that last beat has been
+       sent, so the victim's data is never lost from both the slot and the controller.
    * - Write-back against a later write to the line
      - The controller receives the line as it was when the write-back read it, never a part of an
        atomic. A write after that read keeps the line dirty, and its result goes out in a later
@@ -360,8 +376,9 @@ Both resets are active low. A shorter reset than the minimum below is outside th
 Reset        Minimum length, both clocks running     At 1.111 ns  Reason
                                                      and 4.0 ns
 ===========  ======================================  ===========  =================================================
-``rst_n``    16 ``clk`` and 4 ``hclk`` cycles        17.8 ns      passes the synchronizer and the column register to
-                                                                  every slice, and is seen on the fabric side
+``rst_n``    16 ``clk`` and 4 ``hclk`` cycles        17.8 ns      passes the synchronizer, the column register and
+                                                                  the slice's own reset register to every slice,
+                                                                  and is seen on the fabric side
 ``hresetn``  4 ``hclk`` and 8 ``clk`` cycles         16.0 ns      lets the core side see the request fall and drop
                                                                   its acknowledge, and the fabric side see that
 ===========  ======================================  ===========  =================================================
@@ -384,9 +401,13 @@ After ``rst_n`` rises:
 * ``req_ready`` rises within 8 ``clk`` cycles. A request offered in the first cycle is transferred once
   ``req_ready`` rises, and none is lost.
 * a ``flush_req`` that is high in the first cycle starts a flush as soon as the core leaves reset.
-* an AHB-Lite access whose address phase is sampled at the first ``hclk`` edge after ``rst_n`` rises
-  ends with ERROR. At the second and third edges it may end with either ERROR or its normal response,
-  and from the fourth edge on it is served.
+* AHB-Lite accesses end with ERROR until the fabric side sees the core out of reset. The core side
+  reports that three ``clk`` cycles after ``rst_n`` rises (the synchronizer's two stages and one
+  register), and the fabric side sees it through a two-flop synchronizer on ``hclk``, about three
+  ``hclk`` cycles in all and never more than about 11.3 ns (3 x 1.111 ns plus 2 x 4.0 ns). An access
+  whose address phase is sampled at the first or second ``hclk`` edge after ``rst_n`` rises ends with
+  ERROR. At the third edge it may end with either ERROR or its normal response, and from the fourth
+  edge on it is served.
 
 Fabric reset alone
 ------------------
