@@ -1,0 +1,42 @@
+# Top level of the persistent atomic completer: eight hardened slices around the spine
+
+export DESIGN_NAME     = pac_top
+export DESIGN_NICKNAME = pac_top
+export PLATFORM        = asap7
+
+# Synthesis
+export SYNTH_NETLIST_FILES ?= $(DESIGN_DIR)/../../build/synth/pac_top/synth.v
+export SDC_FILE            ?= $(DESIGN_DIR)/../../constraints/pac_top_func.sdc
+export ASAP7_USE_VT        = LVT RVT SLVT
+export CORNER              = WC
+
+# Slice views
+export ADDITIONAL_LEFS ?= $(DESIGN_DIR)/../../build/pac_slice/views/pac_slice.lef
+export ADDITIONAL_LIBS ?= $(DESIGN_DIR)/../../build/pac_slice/views/pac_slice_slow.lib
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(DESIGN_DIR)/../../build/pac_slice/views/pac_slice_fast.lib
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/../scripts/top_floorplan.tcl
+export FOOTPRINT_TCL     = $(DESIGN_DIR)/../scripts/top_slice_place.tcl
+export IO_CONSTRAINTS    = $(DESIGN_DIR)/../scripts/top_pin_place.tcl
+
+# Rows are cut wider than half the largest channel, so cells sit in the spine only.
+export MACRO_ROWS_HALO_X = 6.0
+export MACRO_ROWS_HALO_Y = 2.16
+
+# Power grid
+export PDN_TCL      = $(DESIGN_DIR)/../scripts/top_pdn.tcl
+export POST_PDN_TCL = $(DESIGN_DIR)/../scripts/top_bump_sources.tcl
+
+# Placement
+# The memory ports run straight into the slices at the edges; a port buffer
+# would sit in the spine and double the wire.
+export DONT_BUFFER_PORTS     = 1
+export PLACE_DENSITY         = 0.45
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../scripts/top_place_def.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
