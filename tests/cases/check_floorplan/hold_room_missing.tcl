@@ -1,0 +1,7 @@
+# stage: floorplan, fails: keepouts
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+    break
+  }
+}
