@@ -12,7 +12,8 @@ module pac_xcheck_tb;
   always #0.5555 clk = ~clk;
   always #2.0 hclk = ~hclk;
 
-  // Idle inputs, all driven to known values
+  // Idle inputs, all driven to known values. The link is held back (cpl_ready low), so a
+  // control register that only a ready would clear keeps an unknown value and shows here.
   logic [319:0] req_data = '0;
   logic [255:0] fill_data = '0;
   logic [34:0]  scan_in = '0;
@@ -32,7 +33,7 @@ module pac_xcheck_tb;
   pac_top dut (
     .clk(clk), .rst_n(rst_n),
     .req_valid(1'b0), .req_ready(req_ready), .req_data(req_data),
-    .cpl_valid(cpl_valid), .cpl_ready(1'b1), .cpl_data(),
+    .cpl_valid(cpl_valid), .cpl_ready(1'b0), .cpl_data(),
     .flush_req(1'b0), .flush_ack(flush_ack),
     .mem0_rd_valid(rd_valid[0]), .mem0_rd_line(), .mem0_rd_credit(credit), .mem0_fill_valid(1'b0), .mem0_fill_data(fill_data),
     .mem0_wr_valid(wr_valid[0]), .mem0_wr_line(), .mem0_wr_data(), .mem0_wr_last(wr_last[0]), .mem0_wr_credit(credit),
