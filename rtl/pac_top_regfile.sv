@@ -47,6 +47,13 @@ module pac_top_regfile
   logic [31:0] cpl_count;
   logic [10:0] log_select;
 
+  // The completion count can step every cycle. Its upper half steps on a carry decoded from the
+  // lower half's register, because one 32-bit increment was mapped as a ripple that missed the
+  // period by 64 ps after placement.
+  logic cpl_low_full;
+
+  assign cpl_low_full = &cpl_count[15:0];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_count <= '0;
@@ -58,7 +65,10 @@ module pac_top_regfile
         flush_count <= flush_count + 1'b1;
       end
       if (cpl_sent) begin
-        cpl_count <= cpl_count + 1'b1;
+        cpl_count[15:0] <= cpl_count[15:0] + 1'b1;
+      end
+      if (cpl_sent && cpl_low_full) begin
+        cpl_count[31:16] <= cpl_count[31:16] + 1'b1;
       end
     end
   end
