@@ -1,0 +1,108 @@
+# Persistent atomic completer: RTL to placed layout, checks and hand-off
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+include model/Makefile.inc
+
+SLICE_RESULTS := $(call flow_results,pac_slice)
+TOP_RESULTS := $(call flow_results,pac_top)
+SLICE_VIEWS := build/pac_slice/views
+SIGNOFF ?= signoff
+
+.PHONY: all ci bench place place-pac_slice place-pac_top check-floorplan check-top-floorplan \
+	route-pac_slice views-pac_slice check-m6-bands \
+	equiv-placed early xcheck clean FORCE
+
+all: place
+
+# Content stamps of each stage's inputs
+SLICE_PLACE_SCRIPTS := floorplan.tcl scan_swap.tcl macro_place.tcl m6_reserve.tcl pdn_slice.tcl \
+	pin_place.tcl scan_stitch.tcl write_floorplan_def.tcl write_placed_def.tcl
+
+build/stamps/pac_slice_place.sha: FORCE $(SYNTH_DIR)/pac_slice/synth.v
+	scripts/stamp.sh $@ $(SYNTH_DIR)/pac_slice/synth.v flow/pac_slice/config.mk \
+		constraints/pac_slice_func.sdc $(addprefix flow/scripts/,$(SLICE_PLACE_SCRIPTS))
+
+build/stamps/pac_top_place.sha: FORCE $(SYNTH_DIR)/pac_top/synth.v $(SLICE_VIEWS)/pac_slice.lef
+	scripts/stamp.sh $@ $(SYNTH_DIR)/pac_top/synth.v flow/pac_top/config.mk \
+		constraints/pac_top_func.sdc $(wildcard flow/scripts/top_*.tcl) $(wildcard $(SLICE_VIEWS)/*)
+
+# Slice: floorplan, scan swap, macros, grid, pins, placement and scan stitching
+$(SLICE_RESULTS)/3_3_place_gp.def: build/stamps/pac_slice_place.sha
+	rm -rf build/pac_slice/results build/pac_slice/logs build/pac_slice/reports build/pac_slice/objects
+	mkdir -p $(SLICE_RESULTS)
+	cp $(SYNTH_DIR)/pac_slice/synth.v $(SLICE_RESULTS)/1_2_yosys.v
+	cp constraints/pac_slice_func.sdc $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(slice_flow) $(SLICE_RESULTS)/3_3_place_gp.odb > build/pac_slice/flow.log 2>&1 \
+		|| (tail -30 build/pac_slice/flow.log; false)
+
+place-pac_slice: $(SLICE_RESULTS)/3_3_place_gp.def
+
+# Slice: clock tree, repair, routing, fill and GDS, then its abstract and a timing view per corner
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/3_3_place_gp.def
+	$(slice_flow) $(SLICE_RESULTS)/6_final.gds > build/pac_slice/route.log 2>&1 \
+		|| (tail -30 build/pac_slice/route.log; false)
+
+$(SLICE_VIEWS)/pac_slice.lef: $(SLICE_RESULTS)/6_final.gds
+	mkdir -p $(SLICE_VIEWS)
+	$(call slice_view,lef,slow,$(SLICE_VIEWS))
+	for corner in slow fast typ; do $(call slice_view,timing,$$corner,$(SLICE_VIEWS)); done
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/pac_slice.gds
+
+route-pac_slice: $(SLICE_RESULTS)/6_final.gds
+views-pac_slice: $(SLICE_VIEWS)/pac_slice.lef
+
+# The reserved M6 bands stay empty in the routed slice and open in its abstract
+check-m6-bands: $(SLICE_VIEWS)/pac_slice.lef
+	CHECK_DEF=$(SLICE_RESULTS)/6_final.def CHECK_LEF=$(SLICE_VIEWS)/pac_slice.lef openroad -exit -no_init scripts/check_m6_bands.tcl
+
+# Top: the eight slices from their views, pins, bump grid and placement
+$(TOP_RESULTS)/3_3_place_gp.def: build/stamps/pac_top_place.sha
+	rm -rf build/pac_top/results build/pac_top/logs build/pac_top/reports build/pac_top/objects
+	mkdir -p $(TOP_RESULTS)
+	cp $(SYNTH_DIR)/pac_top/synth.v $(TOP_RESULTS)/1_2_yosys.v
+	cp constraints/pac_top_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	$(call flow_make,pac_top) $(TOP_RESULTS)/3_3_place_gp.odb > build/pac_top/flow.log 2>&1 \
+		|| (tail -30 build/pac_top/flow.log; false)
+
+place-pac_top: $(TOP_RESULTS)/3_3_place_gp.def
+
+place: place-pac_slice
+
+# Floorplan, pin, grid and scan targets of the placed slice
+check-floorplan: $(SLICE_RESULTS)/3_3_place_gp.def
+	CHECK_STAGE=floorplan CHECK_DEF=$(SLICE_RESULTS)/2_floorplan.def openroad -exit -no_init scripts/check_floorplan.tcl
+	CHECK_STAGE=placement CHECK_DEF=$(SLICE_RESULTS)/3_3_place_gp.def openroad -exit -no_init scripts/check_floorplan.tcl
+
+check-top-floorplan: $(TOP_RESULTS)/3_3_place_gp.def
+	python3 scripts/check_top_floorplan.py --def $< --lef $(SLICE_VIEWS)/pac_slice.lef --config flow/pac_top/config.mk
+
+# Constraints and taps before routing
+early: $(SLICE_RESULTS)/3_3_place_gp.def $(SYNTH_DIR)/pac_top/synth.v
+	$(SIGNOFF) run signoff/pac_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.def
+	$(SIGNOFF) run signoff/pac_top.toml --early $(SYNTH_DIR)/pac_top/synth.v
+
+# Testbench and its mutation check, at both levels
+bench:
+	$(SIGNOFF) run signoff/pac_slice.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/pac_top.toml --only lock,design,bench,mutants
+
+# Four-state check that no control output is unknown after reset
+xcheck: build/xcheck/files.f
+	$(call simulate,build/xcheck/files.f,pac_xcheck_tb,1,) > build/xcheck/sim.log 2>&1; status=$$?; \
+		tail -3 build/xcheck/sim.log; grep -q '^XCHECK PASS' build/xcheck/sim.log && [ $$status -eq 0 ]
+
+build/xcheck/files.f: design.json FORCE
+	mkdir -p $(@D)
+	python3 scripts/file_list.py design.json tests/xcheck/pac_xcheck_tb.sv > $@
+
+# What CI runs on every landing
+ci: bench place-pac_slice check-floorplan equiv-placed early xcheck
+
+clean:
+	rm -rf build/*
+
+FORCE:
