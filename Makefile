@@ -12,7 +12,7 @@ SLICE_VIEWS := build/pac_slice/views
 SIGNOFF ?= signoff
 
 .PHONY: all ci bench place place-pac_slice place-pac_top check-floorplan check-top-floorplan \
-	route-pac_slice views-pac_slice check-m6-bands \
+	route-pac_slice views-pac_slice check-m6-bands check-sram-clocks \
 	equiv-placed early xcheck clean FORCE
 
 all: place
@@ -80,6 +80,10 @@ check-floorplan: $(SLICE_RESULTS)/3_3_place_gp.def
 check-top-floorplan: $(TOP_RESULTS)/3_3_place_gp.def
 	python3 scripts/check_top_floorplan.py --def $< --lef $(SLICE_VIEWS)/pac_slice.lef --config flow/pac_top/config.mk
 
+# No SRAM clock pin behind a clock gate, so the SRAMs draw their power in every cycle
+check-sram-clocks: $(SYNTH_DIR)/pac_slice/synth.v
+	python3 scripts/check_sram_clocks.py $<
+
 # Constraints and taps before routing
 early: $(SLICE_RESULTS)/3_3_place_gp.def $(SYNTH_DIR)/pac_top/synth.v
 	$(SIGNOFF) run signoff/pac_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.def
@@ -100,7 +104,7 @@ build/xcheck/files.f: design.json FORCE
 	python3 scripts/file_list.py design.json tests/xcheck/pac_xcheck_tb.sv > $@
 
 # What CI runs on every landing
-ci: bench place-pac_slice check-floorplan equiv-placed early xcheck
+ci: bench place-pac_slice check-floorplan check-sram-clocks equiv-placed early xcheck
 
 clean:
 	rm -rf build/*
