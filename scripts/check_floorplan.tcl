@@ -281,10 +281,11 @@ foreach inst $macros {
 judge macros:placement [expr {[llength $macro_problems] == 0}] \
   "[llength $macros] macros[expr {[llength $macro_problems] ? "; [join [lrange $macro_problems 0 3] {; }]" : ""}]"
 
-# The kit's SRAMs have their pins on the left edge of the master: R0 faces
-# them west and MY east. No other orientation is used. The five microns in
-# front of the pin edge must be core, free of other macros, and the pins must
-# sit on M4 tracks.
+# The kit's SRAMs have their pins on the left edge of the master: R0 and MX
+# face them west, MY and R180 east. The write-buffer quarters stand upside down
+# (MX or R180), with their read data toward the memory edge, and the undo-log
+# SRAMs upright (R0 or MY). The five microns in front of the pin edge must be
+# core, free of other macros, and the pins must sit on M4 tracks.
 set m4_tracks [[$block findTrackGrid [$tech findLayer M4]] getGridY]
 set m4_offset [lindex $m4_tracks 0]
 set m4_pitch [expr {[lindex $m4_tracks 1] - [lindex $m4_tracks 0]}]
@@ -293,13 +294,15 @@ foreach inst $macros {
   set name [$inst getName]
   set orientation [$inst getOrient]
   lassign [box $inst] left bottom right top
-  if {$orientation eq "R0"} {
-    set front [list [expr {$left - 5 * $microns}] $bottom $left $top]
-  } elseif {$orientation eq "MY"} {
-    set front [list $right $bottom [expr {$right + 5 * $microns}] $top]
-  } else {
-    lappend orientation_problems "$name is $orientation"
+  set designed [expr {[regexp {write_buffer|wb} $name] ? {MX R180} : {R0 MY}}]
+  if {$orientation ni $designed} {
+    lappend orientation_problems "$name is $orientation, not [join $designed { or }]"
     continue
+  }
+  if {$orientation in {R0 MX}} {
+    set front [list [expr {$left - 5 * $microns}] $bottom $left $top]
+  } else {
+    set front [list $right $bottom [expr {$right + 5 * $microns}] $top]
   }
   if {[lindex $front 0] < [$core xMin] || [lindex $front 2] > [$core xMax]} {
     lappend orientation_problems "$name faces the core's edge"
@@ -338,7 +341,7 @@ foreach inst $macros {
       break
     }
   }
-  set edge [expr {[$inst getOrient] eq "MY" ? $right + $halo_x : $left - $halo_x}]
+  set edge [expr {[$inst getOrient] in {MY R180} ? $right + $halo_x : $left - $halo_x}]
   set held 0
   foreach blockage [$block getBlockages] {
     set rect [$blockage getBBox]

@@ -51,15 +51,18 @@ set halo_x [expr {int(round($::env(MACRO_ROWS_HALO_X) * $microns))}]
 set halo_y [expr {int(round($::env(MACRO_ROWS_HALO_Y) * $microns))}]
 
 # Nearest legal bottom edge from a wanted one, stepping by rows in one
-# direction. The macro's lowest signal pin must land on an M4 track, so that
-# the router reaches every pin without jogs.
-proc legal_bottom {master wanted direction grid} {
+# direction. The macro's lowest signal pin, in the orientation it is placed in,
+# must land on an M4 track, so that the router reaches every pin without jogs.
+proc legal_bottom {master orientation wanted direction grid} {
   dict with grid {}
   set pin {}
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] ni {POWER GROUND}} {
       set box [$mterm getBBox]
       set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$orientation in {MX R180}} {
+        set centre [expr {[$master getHeight] - $centre}]
+      }
       if {$pin eq {} || $centre < $pin} {
         set pin $centre
       }
@@ -108,10 +111,16 @@ set north_band [expr {int(ceil(max($buffer_height, $turn_height) / $row_height))
 # The quarters stand in two face-to-face pairs, each around a channel that
 # holds their read, write and fill logic. A fill beat carries quarters 0 and 1,
 # then 2 and 3, so the low half of the memory port feeds quarters 0 and 2 (west
-# channel) and the high half quarters 1 and 3 (east channel). MY puts the pins
-# on the east side.
+# channel) and the high half quarters 1 and 3 (east channel).
+#
+# The quarters stand upside down, MX facing west and R180 east. Their read data
+# pins, in the lowest 37 um of the master, then face the drain buffer under the
+# memory edge, and the address and control pins face issue below. Upright, the
+# old-value multiplexer and the drain buffer gathered at the foot of one channel,
+# and the 256 read bits of the other pair crossed the two middle quarters there
+# on M6, the only horizontal layer over an SRAM, which overflowed by 47 tracks.
 set middle [expr {$core_left + (($core_width / 2) / $site_width) * $site_width}]
-set quarter_bottom [legal_bottom $quarter_master [expr {$core_top - $north_band - $quarter_height}] -1 $grid]
+set quarter_bottom [legal_bottom $quarter_master MX [expr {$core_top - $north_band - $quarter_height}] -1 $grid]
 set channel [expr {$middle - $quarter_width - ($core_left + $quarter_width)}]
 set least_channel [expr {2 * $halo_x + 14 * $microns}]
 if {$channel < $least_channel} {
@@ -119,10 +128,10 @@ if {$channel < $least_channel} {
     [expr {$least_channel / double($microns)}] um that tapped rows need beside the quarters"
 }
 set placements [list \
-  [dict get $quarters 0] $core_left $quarter_bottom MY \
-  [dict get $quarters 2] [expr {$middle - $quarter_width}] $quarter_bottom R0 \
-  [dict get $quarters 1] $middle $quarter_bottom MY \
-  [dict get $quarters 3] [expr {$core_right - $quarter_width}] $quarter_bottom R0]
+  [dict get $quarters 0] $core_left $quarter_bottom R180 \
+  [dict get $quarters 2] [expr {$middle - $quarter_width}] $quarter_bottom MX \
+  [dict get $quarters 1] $middle $quarter_bottom R180 \
+  [dict get $quarters 3] [expr {$core_right - $quarter_width}] $quarter_bottom MX]
 
 # Execute writes the undo log and the completion queue reads it back, so its
 # SRAMs sit at the spine corners with their pins toward the middle: old values
@@ -130,8 +139,8 @@ set placements [list \
 # short rows are left beside them.
 set values_master [$log_values getMaster]
 set records_master [$log_records getMaster]
-set values_bottom [legal_bottom $values_master $core_bottom 1 $grid]
-set records_bottom [legal_bottom $records_master $core_bottom 1 $grid]
+set values_bottom [legal_bottom $values_master MY $core_bottom 1 $grid]
+set records_bottom [legal_bottom $records_master R0 $core_bottom 1 $grid]
 lappend placements \
   $log_values $core_left $values_bottom MY \
   $log_records [expr {$core_right - [$records_master getWidth]}] $records_bottom R0
@@ -163,7 +172,7 @@ foreach {inst x y orientation} $placements {
   set strip [expr {5 * [llength [lsort -unique $inputs]] * $hold_area / 0.5 / ([$master getHeight] / double($microns)) * $microns}]
   set strip [expr {int(ceil($strip / $site_width)) * $site_width}]
   set box [$inst getBBox]
-  if {$orientation eq "MY"} {
+  if {$orientation in {MY R180}} {
     set left [expr {[$box xMax] + $halo_x}]
   } else {
     set left [expr {[$box xMin] - $halo_x - $strip}]
