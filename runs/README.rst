@@ -1,4 +1,5 @@
 Layout runs
+08     slice  global route (turned SRAMs)  +43.8        0          +10.3 (FF)   4 tracks    not run     after global route
 ===========
 
 One row per run that decided something, failed ones included. Slack is at the slow corner (SS,
@@ -6,16 +7,17 @@ One row per run that decided something, failed ones included. Slack is at the sl
 the clock tree the clocks are ideal and the wires are estimated from placement. Area is the cell
 area without fill, with the SRAMs or slices counted separately where given.
 
-===  =====  =========================  ========  ========  ==========  =========  ==========  =============================
-Run  Level  Stage reached              WNS (ps)  TNS (ps)  Hold (ps)   Overflow   DRC         Area
-===  =====  =========================  ========  ========  ==========  =========  ==========  =============================
-01   slice  global placement           +89.6     0         -3.9 (FF)   0.0998     not run     39,059 cells
-02   slice  global route (stock tree)  -151.66   -45,450   not read    81 tracks  not run     39,059 cells + 9,864 hold
-03   top    global placement           -6.16     -6.16     +23.5 (SS)  0.0995     not run     10,848 cells, die 607x510 um
-04   slice  global placement           +91.9     0         -12.2       0.0986     not run     34,584 cells, core 29,590 um2
-05   slice  equivalence, placed        n/a       n/a       n/a         n/a        n/a         proved in 14 s with hints
-06   slice  GDS (overflow limit 50)    +53.9     0         +4.1 (FF)   47 tracks  0 (router)  43,020 cells, 55.3%
-07   top    global placement           +31.68    0         not read    0.0989     not run     10,840 cells, die 587x494 um
-===  =====  =========================  ========  ========  ==========  =========  ==========  =============================
+===  =====  ===========================  ========  ========  ==========  =========  ==========  =============================
+Run  Level  Stage reached                WNS (ps)  TNS (ps)  Hold (ps)   Overflow   DRC         Area
+===  =====  ===========================  ========  ========  ==========  =========  ==========  =============================
+01   slice  global placement             +89.6     0         -3.9 (FF)   0.0998     not run     39,059 cells
+02   slice  global route (stock tree)    -151.66   -45,450   not read    81 tracks  not run     39,059 cells + 9,864 hold
+03   top    global placement             -6.16     -6.16     +23.5 (SS)  0.0995     not run     10,848 cells, die 607x510 um
+04   slice  global placement             +91.9     0         -12.2       0.0986     not run     34,584 cells, core 29,590 um2
+05   slice  equivalence, placed          n/a       n/a       n/a         n/a        n/a         proved in 14 s with hints
+06   slice  GDS (overflow limit 50)      +53.9     0         +4.1 (FF)   47 tracks  0 (router)  43,020 cells, 55.3%
+07   top    global placement             +31.68    0         not read    0.0989     not run     10,840 cells, die 587x494 um
+08   slice  global route (turned SRAMs)  +43.8     0         +10.3 (FF)  4 tracks   not run     16,355 um2 with SRAMs, 55%
+===  =====  ===========================  ========  ========  ==========  =========  ==========  =============================
 
 Each decision is recorded beside this table (``rNN_*.rst``).
