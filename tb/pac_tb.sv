@@ -15,6 +15,11 @@ module pac_tb;
   localparam int QUIET_LIMIT = 100000;
   localparam int PROGRESS_LIMIT = 6000;
   localparam int FLUSH_LIMIT = 20000;
+  localparam int HIT_LATENCY_LIMIT = 12;
+
+  // A flush that drains one line while new-epoch hits stream to it takes about 30
+  // cycles. A drain that waited for the hits would wait for 64 held completions.
+  localparam int FLUSH_AGAINST_HITS_LIMIT = 80;
 
   // Register map
   localparam logic [7:0] REG_ID = 8'h00;
@@ -312,6 +317,17 @@ module pac_tb;
   int cpl_stall_max;
   int cpl_stall_left;
   int cpl_run_left;
+  int cpl_ready_period;
+
+  // Round-robin merge: completions of other slices since a waiting slice was last served.
+  // The two merge levels serve a busy slice once in eight completions, and the limit
+  // leaves room for a column to refill after its grant.
+  localparam int FAIR_AGE = 40;
+  localparam int FAIRNESS_LIMIT = 12;
+  bit fairness_on;
+  int fairness_worst;
+  longint fair_accepted [8][logic [15:0]];
+  int fair_skipped [8];
 
   bit measuring;
   longint stall_cycles;
@@ -364,6 +380,9 @@ module pac_tb;
     cpl_stall_max = 0;
     cpl_stall_left = 0;
     cpl_run_left = 0;
+    cpl_ready_period = 0;
+    fairness_on = 0;
+    fairness_worst = 0;
     measuring = 0;
     stall_cycles = 0;
     flush_stall_cycles = 0;
@@ -507,6 +526,8 @@ module pac_tb;
       if (sampled_ready === 1'b1) begin
         model.check(model.accept(presented.request, coming));
         accepted_edge[presented.request.tag] = coming;
+        if (fairness_on)
+          fair_accepted[slice_of(presented.request.addr)][presented.request.tag] = coming;
         if (presented.kind != KIND_PLAIN)
           kind_of[presented.request.tag] = presented.kind;
         if (flush_after_armed && presented.request.tag == flush_after_tag) begin
@@ -537,7 +558,9 @@ module pac_tb;
       flush_cycles++;
 
     // Completion for the coming edge
-    if (cpl_stall_left > 0) begin
+    if (cpl_ready_period > 0) begin
+      next_cpl_ready = coming % cpl_ready_period == 0;
+    end else if (cpl_stall_left > 0) begin
       cpl_stall_left--;
       next_cpl_ready = 0;
     end else begin
@@ -557,6 +580,8 @@ module pac_tb;
       last_progress = cycle;
       if (entry != null)
         note_completion(entry.request.tag, coming);
+      if (entry != null && fairness_on)
+        note_fairness(slice_of(entry.request.addr), entry.request.tag, coming);
     end
 
     if (model.core_judged && model.outstanding_count() > 0 && cycle - last_progress > PROGRESS_LIMIT
@@ -592,6 +617,31 @@ module pac_tb;
     end
     presented = item;
     presenting = 1;
+  endfunction
+
+  // A slice that has waited FAIR_AGE cycles or more for a completion must be served
+  // within FAIRNESS_LIMIT completions of the other slices
+  function automatic void note_fairness(int served, logic [15:0] tag, longint coming);
+    bit waiting;
+    longint accepted [logic [15:0]];
+    fair_accepted[served].delete(tag);
+    fair_skipped[served] = 0;
+    for (int slice = 0; slice < 8; slice++) begin
+      if (slice == served)
+        continue;
+      waiting = 0;
+      accepted = fair_accepted[slice];
+      foreach (accepted[key])
+        if (accepted[key] + FAIR_AGE <= coming)
+          waiting = 1;
+      fair_skipped[slice] = waiting ? fair_skipped[slice] + 1 : 0;
+      if (fair_skipped[slice] > fairness_worst)
+        fairness_worst = fair_skipped[slice];
+      if (fair_skipped[slice] > FAIRNESS_LIMIT) begin
+        model.fail($sformatf("slice %0d waited through %0d completions of other slices", slice, fair_skipped[slice]));
+        fair_skipped[slice] = 0;
+      end
+    end
   endfunction
 
   function automatic void note_completion(logic [15:0] tag, longint coming);
@@ -993,6 +1043,8 @@ module pac_tb;
           wait_cycles(random.range(0, 1));
         end
     $display("FIGURE hit_latency %0d", max_hit_latency);
+    if (max_hit_latency > HIT_LATENCY_LIMIT)
+      model.fail($sformatf("an isolated hit took %0d cycles, over %0d", max_hit_latency, HIT_LATENCY_LIMIT));
     $display("%0d isolated hits", hit_count);
     finish_run();
   endtask
@@ -1112,6 +1164,35 @@ module pac_tb;
     wait_quiet();
     cpl_ready_percent = 100;
     cpl_stall_every = 0;
+
+    // Round-robin merge: every slice kept busy with hits while cpl_ready
+    // is high in one cycle of every 2 to 5
+    model.memory.fill_gap_percent = 0;
+    memory_timing(8, 8, 1, 2);
+    for (int line = 0; line < 4; line++)
+      for (int slice = 0; slice < 8; slice++)
+        void'(send(random_atomic(slice, 150 + line, 16'he00, line), 0));
+    wait_quiet();
+    for (int period = 2; period <= 5; period++) begin
+      cpl_ready_period = period;
+      fairness_on = 1;
+      for (int index = 0; index < 320; index++)
+        void'(send(random_atomic(index % 8, 150 + (index / 8) % 4, 16'he00, random.below(4)), 0, KIND_PLAIN, 1));
+      wait_quiet();
+      fairness_on = 0;
+      for (int slice = 0; slice < 8; slice++) begin
+        fair_accepted[slice].delete();
+        fair_skipped[slice] = 0;
+      end
+    end
+    cpl_ready_period = 0;
+    $display("round-robin merge: a waiting slice was passed over by at most %0d completions", fairness_worst);
+
+    // Credit starvation: one read credit per slice, returned long after each
+    // fill, while every slice has misses queued
+    memory_timing(4, 8, 80, 120);
+    for (int index = 0; index < 48; index++)
+      void'(send(random_atomic(index % 8, 160 + index / 8, 16'he40 + index, random.below(4)), 0));
     finish_run();
   endtask
 
@@ -1171,6 +1252,44 @@ module pac_tb;
       while (!flush_wanted)
         @(posedge clk);
       finish_flush();
+      wait_quiet();
+    end
+
+    // Malformed requests of every kind held behind a flush on every slice,
+    // among held hits; each rebuilt completion is compared whole
+    memory_timing(10, 10, 1, 2);
+    for (int slice = 0; slice < 8; slice++)
+      void'(send(random_atomic(slice, 170, 16'hf00, slice % 4), 0));
+    wait_quiet();
+    memory_timing(150, 150, 1, 2);
+    void'(send(random_atomic(2, 171, 16'hf01, 0), 0));
+    wait_sent();
+    wait_cycles(3);
+    start_flush();
+    for (int index = 0; index < 96; index++) begin
+      if (index % 2 == 0)
+        void'(send(malformed_request(index % 8, 170, 16'hf00, random.below(4), index / 16), random.range(0, 2)));
+      else
+        void'(send(random_atomic(index % 8, 170, 16'hf00, random.below(4)), random.range(0, 2), KIND_PLAIN, random.chance(50)));
+    end
+    finish_flush();
+    wait_quiet();
+
+    // A drain read against a stream of new-epoch hits to the drained line:
+    // the drain goes first, so the flush does not wait for the held queue to fill
+    memory_timing(10, 10, 1, 2);
+    for (int round = 0; round < 4; round++) begin
+      flush();
+      void'(send(random_atomic(3, 180 + round, 16'hf10, 0), 0));
+      wait_quiet();
+      flush_cycles = 0;
+      start_flush();
+      for (int index = 0; index < 100; index++)
+        void'(send(random_atomic(3, 180 + round, 16'hf10, random.below(4)), round % 2, KIND_PLAIN, 1));
+      finish_flush();
+      if (flush_cycles > FLUSH_AGAINST_HITS_LIMIT)
+        model.fail($sformatf("flush against a stream of hits to the drained line took %0d cycles, over %0d",
+                             flush_cycles, FLUSH_AGAINST_HITS_LIMIT));
       wait_quiet();
     end
     finish_run();
@@ -1386,8 +1505,64 @@ module pac_tb;
     foreach (model.dram[line])
       for (int quarter = 0; quarter < 4; quarter++)
         void'(send(atomic(OP_CAS, SIZE_128, {line, 2'(quarter), 4'h0}, random_operand()), 0, KIND_PLAIN, 1));
+    wait_quiet();
+    sweep_slots();
     finish_run();
   endtask
+
+  // Every slot of every slice, in both epoch parities. Lines of tag A are
+  // written and flushed from the odd epoch, and written again in the even one.
+  // Lines of tag B = ~A then evict them and are written twice. The log is read
+  // at two indices that set and clear every index bit. A core reset then
+  // discards the B lines, and each slot must miss and return what the
+  // controller holds.
+  task automatic sweep_slots();
+    int line_tag [2];
+    string problem;
+    line_tag[0] = 23'h5a_c3a5;
+    line_tag[1] = ~line_tag[0] & 23'h7f_ffff;
+    memory_timing(1, 2, 1, 1);
+    if (model.epoch % 2 == 0)
+      flush();
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int round = 0; round < 2; round++) begin
+        for (int slot = 0; slot < 256; slot++)
+          for (int slice = 0; slice < 8; slice++)
+            sweep_send(slice, slot, line_tag[pass]);
+        wait_quiet();
+        if (pass == 0 && round == 0) begin
+          flush();
+          model.check(model.check_all_durable());
+        end
+      end
+    end
+
+    // The A lines went out as dirty victims
+    problem = "";
+    foreach (model.quarters[key])
+      if (key[35:13] == line_tag[0] && model.dram_quarter(key) !== model.quarters[key].value() && problem == "")
+        problem = $sformatf("slice %0d line %h quarter %0d holds %h in its controller after its eviction, expected %h",
+                            key[4:2], key[35:5], key[1:0], model.dram_quarter(key), model.quarters[key].value());
+    model.check(problem);
+    for (int slice = 0; slice < 8; slice++) begin
+      check_log(slice, (model.completed_of_slice[slice] - 1 - 8'h55) & 255, slice % 7 == 0 ? 0 : 4, 5);
+      check_log(slice, (model.completed_of_slice[slice] - 1 - 8'haa) & 255, 4, slice % 7 == 0 ? 7 : 4);
+    end
+
+    core_reset();
+    wait_cycles(2);
+    for (int parity = 0; parity < 2; parity++)
+      for (int slot = parity; slot < 256; slot += 2)
+        for (int slice = 0; slice < 8; slice++)
+          sweep_send(slice, slot, line_tag[1]);
+  endtask
+
+  // A CAS is sent to match, so that every atomic of the sweep changes its quarter
+  function automatic void sweep_send(int slice, int slot, int line_tag);
+    request_t request;
+    request = random_atomic(slice, slot, line_tag, random.below(4));
+    void'(send(request, 0, KIND_PLAIN, request.opcode == OP_CAS));
+  endfunction
 
   // Register access near a core reset, judged by the hclk edge at which its
   // address phase was sampled, counted from the edges at which rst_n fell and rose
