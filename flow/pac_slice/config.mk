@@ -32,14 +32,15 @@ export POST_FLOORPLAN_TCL = $(dir $(DESIGN_CONFIG))../scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(dir $(DESIGN_CONFIG))../scripts/macro_place.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
+export SLICE_PAIR_HALO = $(MACRO_ROWS_HALO_X)
 
 # Power grid
 export PRE_PDN_TCL = $(dir $(DESIGN_CONFIG))../scripts/m6_reserve.tcl
 export PDN_TCL = $(dir $(DESIGN_CONFIG))../scripts/pdn_slice.tcl
-export POST_PDN_TCL = $(dir $(DESIGN_CONFIG))../scripts/write_floorplan_def.tcl
+export POST_PDN_TCL = $(dir $(DESIGN_CONFIG))../scripts/slice_pdn_trim.tcl
 
 # Placement
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.58
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(dir $(DESIGN_CONFIG))../scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(dir $(DESIGN_CONFIG))../scripts/pin_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(dir $(DESIGN_CONFIG))../scripts/write_placed_def.tcl
