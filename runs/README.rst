@@ -18,6 +18,7 @@ Run  Level  Stage reached                WNS (ps)  TNS (ps)  Hold (ps)   Overflo
 06   slice  GDS (overflow limit 50)      +53.9     0         +4.1 (FF)   47 tracks  0 (router)  43,020 cells, 55.3%
 07   top    global placement             +31.68    0         not read    0.0989     not run     10,840 cells, die 587x494 um
 08   slice  global route (turned SRAMs)  +43.8     0         +10.3 (FF)  4 tracks   not run     16,355 um2 with SRAMs, 55%
+09   slice  GDS                          +41.3     0         +2.5 (FF)   0          0 (router)  42,223 cells, 55.04%
 ===  =====  ===========================  ========  ========  ==========  =========  ==========  =============================
 
 Each decision is recorded beside this table (``rNN_*.rst``).
