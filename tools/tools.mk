@@ -95,3 +95,6 @@ slice_flow = $(call flow_make,pac_slice) DONT_USE_CELLS='$(SLICE_DONT_USE)'
 # one corner (VIEW timing; slow, fast or typ), each in a session of its own
 slice_view = VIEW=$(1) VIEWS_DIR=$(CURDIR)/$(3) $(slice_flow) CORNERS=$(2) \
 	run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_views.tcl RUN_LOG_NAME_STEM=views_$(1)_$(2)
+
+# The top uses the same cells as the slice's repair
+top_flow = $(call flow_make,pac_top) DONT_USE_CELLS='$(SLICE_DONT_USE)'
