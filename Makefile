@@ -12,10 +12,44 @@ SLICE_VIEWS := build/pac_slice/views
 SIGNOFF ?= signoff
 
 .PHONY: all ci bench place place-pac_slice place-pac_top check-floorplan check-top-floorplan \
-	route-pac_slice views-pac_slice check-m6-bands check-sram-clocks \
+	route-pac_slice views-pac_slice route-pac_top views-pac_top check-m6-bands check-sram-clocks \
 	equiv-placed early xcheck clean FORCE
 
 all: place
+
+include tools/scan.mk
+
+# Scan shift through every chain of the routed netlists, each written from its level's DEF.
+# The top's chains run through the slices, so the slice's netlist goes with the top's.
+SCAN_DIR ?= build/scan
+SCAN_NETLIST_pac_slice ?= $(SCAN_DIR)/pac_slice/final.v
+SCAN_NETLIST_pac_top ?= $(SCAN_DIR)/pac_top/final.v $(SCAN_NETLIST_pac_slice)
+SCAN_PORTS_pac_slice = --clock clk --reset rst_n
+SCAN_PORTS_pac_top = --clock clk --clock hclk --reset rst_n --reset hresetn
+
+$(SCAN_DIR)/pac_slice/final.v: $(SLICE_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	SCAN_DEF=$(SLICE_RESULTS)/6_final.def SCAN_NETLIST=$@ openroad -exit -no_init scripts/scan_netlist.tcl \
+		> $(@D)/netlist.log 2>&1 || (tail -20 $(@D)/netlist.log; false)
+
+$(SCAN_DIR)/pac_top/final.v: $(TOP_RESULTS)/6_final.gds $(SLICE_VIEWS)/pac_slice.lef
+	mkdir -p $(@D)
+	SCAN_DEF=$(TOP_RESULTS)/6_final.def SCAN_LEFS=$(SLICE_VIEWS)/pac_slice.lef SCAN_NETLIST=$@ openroad -exit -no_init scripts/scan_netlist.tcl \
+		> $(@D)/netlist.log 2>&1 || (tail -20 $(@D)/netlist.log; false)
+
+# $(call scan_shift,LEVEL): trace the chains, then shift through them
+define scan_shift
+	python3 scripts/scan_shift.py --top $(1) --out $(SCAN_DIR)/$(1) $(SCAN_PORTS_$(1)) $(SCAN_NETLIST_$(1))
+	$(call scan_simulate,$(SCAN_DIR)/$(1)/files.f) > $(SCAN_DIR)/$(1)/sim.log 2>&1; status=$$?; \
+		grep '^chain\|^SCAN SHIFT' $(SCAN_DIR)/$(1)/sim.log || tail -20 $(SCAN_DIR)/$(1)/sim.log; \
+		grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/$(1)/sim.log && [ $$status -eq 0 ]
+endef
+
+.PHONY: scan-sim-pac_slice scan-sim-pac_top
+scan-sim-pac_slice: $(SCAN_NETLIST_pac_slice)
+	$(call scan_shift,pac_slice)
+scan-sim-pac_top: $(SCAN_NETLIST_pac_top)
+	$(call scan_shift,pac_top)
 
 # Content stamps of each stage's inputs
 SLICE_PLACE_SCRIPTS := floorplan.tcl scan_swap.tcl macro_place.tcl m6_reserve.tcl pdn_slice.tcl \
@@ -65,10 +99,29 @@ $(TOP_RESULTS)/3_3_place_gp.def: build/stamps/pac_top_place.sha
 	mkdir -p $(TOP_RESULTS)
 	cp $(SYNTH_DIR)/pac_top/synth.v $(TOP_RESULTS)/1_2_yosys.v
 	cp constraints/pac_top_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
-	$(call flow_make,pac_top) $(TOP_RESULTS)/3_3_place_gp.odb > build/pac_top/flow.log 2>&1 \
+	$(top_flow) $(TOP_RESULTS)/3_3_place_gp.odb > build/pac_top/flow.log 2>&1 \
 		|| (tail -30 build/pac_top/flow.log; false)
 
 place-pac_top: $(TOP_RESULTS)/3_3_place_gp.def
+
+# Top: scan chains, clock tree, routing, fill and GDS with the slices merged
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/3_3_place_gp.def
+	$(top_flow) $(TOP_RESULTS)/6_final.gds > build/pac_top/route.log 2>&1 \
+		|| (tail -30 build/pac_top/route.log; false)
+
+route-pac_top: $(TOP_RESULTS)/6_final.gds
+
+# Top: abstract and a timing view per corner, each in a session of its own
+TOP_VIEWS := build/pac_top/views
+top_view = VIEW=$(1) VIEWS_DIR=$(CURDIR)/$(TOP_VIEWS) $(top_flow) CORNERS=$(2) \
+	run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_views.tcl RUN_LOG_NAME_STEM=views_$(1)_$(2)
+
+$(TOP_VIEWS)/pac_top.lef: $(TOP_RESULTS)/6_final.gds
+	mkdir -p $(TOP_VIEWS)
+	$(call top_view,lef,slow)
+	for corner in slow fast typ; do $(call top_view,timing,$$corner); done
+
+views-pac_top: $(TOP_VIEWS)/pac_top.lef
 
 place: place-pac_slice
 

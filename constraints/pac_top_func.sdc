@@ -20,6 +20,8 @@ if {[info exists ::env(SCAN_EN)]} {
     set_multicycle_path -setup 9 -from [get_ports scan_en]
     # Its hold check stays at the launching edge.
     set_multicycle_path -hold 8 -from [get_ports scan_en]
+    # The clock crossing's bound below would otherwise take scan_en's paths into hclk.
+    set_max_delay -ignore_clock_latency 9999 -from [get_ports scan_en] -to [get_clocks hclk]
 }
 
 # Port environment

@@ -1,8 +1,10 @@
-include = "signoff/pac_slice.limits.toml"
+include = ["signoff/pac_slice.limits.toml", "signoff/pac_slice.coverage.toml"]
 design = "designs/pac_slice.json"
 
 [files]
 synth = "build/synth/pac_slice/synth.v"
+def = "build/pac_slice/results/asap7/pac_slice/base/6_final.def"
+gds = "build/pac_slice/results/asap7/pac_slice/base/6_final.gds"
 
 # Sign-off holds scan_en by mode; the layout flow reads the functional SDC with scan_en free.
 [[mode]]
@@ -28,6 +30,14 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.6]
+
+# The memory pins go straight to the top's ports, with no room for a hold buffer between.
+# With OCV at the fast corner the slice's registers are clocked up to 35 ps after the top's
+# and launch up to 20 ps before them, so the slice keeps that hold on its side.
+[[timing.port]]
+name = "mem_*"
+input_ns = [-0.05, 0.6]
+output_ns = [-0.025, 0.6]
 
 # While shifting, the top's scan ports take 4.0 ns and the wire across the spine up to 1.0 ns.
 [[timing.port]]

@@ -1,8 +1,15 @@
-include = "signoff/pac_top.limits.toml"
+include = ["signoff/pac_top.limits.toml", "signoff/pac_top.coverage.toml", "signoff/pac_top.bumps.toml"]
 design = "design.json"
 
 [files]
 synth = "build/synth/pac_top/synth.v"
+def = "build/pac_top/results/asap7/pac_top/base/6_final.def"
+gds = "build/pac_top/results/asap7/pac_top/base/6_final.gds"
+
+# The bump feed points are committed, and must equal those of the grid that was built
+[[rebuilt]]
+committed = "signoff/pac_top.bumps.toml"
+built = "build/pac_top/results/asap7/pac_top/base/bump_sources.toml"
 
 # Sign-off holds scan_en by mode; the layout flow reads the functional SDC with scan_en free.
 [[mode]]
@@ -17,6 +24,9 @@ sdc = ["constraints/pac_top_shift.sdc"]
 # The hardened slice; its LEF, GDS and timing views come from the slice's own layout.
 [[macro]]
 name = "pac_slice"
+lef = "build/pac_slice/views/pac_slice.lef"
+gds = "build/pac_slice/views/pac_slice.gds"
+lib = { slow = "build/pac_slice/views/pac_slice_slow.lib", typical = "build/pac_slice/views/pac_slice_typ.lib", fast = "build/pac_slice/views/pac_slice_fast.lib" }
 
 # The SRAMs inside the slices
 [[macro]]

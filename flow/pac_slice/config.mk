@@ -68,6 +68,10 @@ export SETUP_SLACK_MARGIN = 0
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))../scripts/slice_pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))../scripts/slice_global_route.tcl
+# The hold buffers at the memory inputs leave one track over the adjusted capacity
+# on three gcell edges, each with free tracks left (run 10). Up to five such tracks
+# go on to detailed routing, which must then end with no violation.
+export SLICE_OVERFLOW_LIMIT = 5
 export POST_DETAIL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))../scripts/slice_detail_route.tcl
 
 # Final report

@@ -17,8 +17,9 @@ export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(DESIGN_DIR)/../../build/pac_slice/views/pac_slice_fast.lib
 
-# Floorplan
+# Floorplan and scan flip-flops
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/../scripts/top_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/../scripts/top_scan_swap.tcl
 export FOOTPRINT_TCL     = $(DESIGN_DIR)/../scripts/top_slice_place.tcl
 export IO_CONSTRAINTS    = $(DESIGN_DIR)/../scripts/top_pin_place.tcl
 
@@ -35,8 +36,31 @@ export POST_PDN_TCL = $(DESIGN_DIR)/../scripts/top_bump_sources.tcl
 # would sit in the spine and double the wire.
 export DONT_BUFFER_PORTS     = 1
 export PLACE_DENSITY         = 0.45
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/../scripts/top_scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../scripts/top_place_def.tcl
 
+# Clock tree, balanced against the slices' own insertion delay
+export PRE_CTS_TCL  = $(DESIGN_DIR)/../scripts/top_cts.tcl
+export CTS_ARGS     = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L \
+                      -sink_clustering_size 30 -max_skew 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DESIGN_DIR)/../scripts/top_post_cts.tcl
+export TOP_SDC_FILE = $(abspath $(dir $(DESIGN_CONFIG))../../constraints/pac_top_func.sdc)
+
+# Timing repair. Flat timing reads hold inside a slice a few picoseconds worse than
+# the slice alone, and the top's paths into the slices rest on their views, so the
+# top keeps twice the slice's hold margin.
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+
 # Routing
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../scripts/slice_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/../scripts/slice_detail_route.tcl
+
+# Final report and GDS, with the slices' layout merged
+export PRE_FINAL_REPORT_TCL  = $(DESIGN_DIR)/../scripts/top_pre_final.tcl
+export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/../scripts/slice_final.tcl
+export ADDITIONAL_GDS ?= $(DESIGN_DIR)/../../build/pac_slice/views/pac_slice.gds

@@ -1,0 +1,28 @@
+# After the tree: constraints read again, timing repair
+
+# Port budgets count from the registers' mean clock arrival, which exists only now
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clock arrival at each slice's pin, and where its own tree then lands
+foreach corner {slow fast} {
+  foreach inst [find_macros] {
+    set pin [get_pins [$inst getName]/clk]
+    puts [format "clock tree: %s %s/clk arrives %.1f to %.1f ps" $corner [$inst getName] \
+      [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+  }
+}
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+
+# Hold is repaired here to twice the margin, because placement estimates move by a
+# few picoseconds at global routing.
+set ::env(HOLD_SLACK_MARGIN) [expr {2 * $::env(HOLD_SLACK_MARGIN)}]
+repair_timing_helper
+
+set_placement_padding -masters [get_lib_cells */HB*] -left 1 -right 1
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
