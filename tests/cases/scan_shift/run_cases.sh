@@ -1,0 +1,56 @@
+#!/bin/bash
+# The scan shift check on a slice netlist and on damaged copies of it: the netlist as given
+# passes, and each damaged copy fails with the line that its case names.
+# usage: run_cases.sh [NETLIST], by default the routed slice's
+set -u
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+netlist=$(realpath "${1:-$root/build/scan/pac_slice/final.v}")
+if [ ! -f "$netlist" ]; then
+  echo "scan shift cases: no netlist $netlist"
+  exit 1
+fi
+work=$root/build/scan/cases
+passed=0
+failed=0
+
+check() {
+  make -C "$root" --no-print-directory scan-sim-pac_slice SCAN_DIR="$work/$1" SCAN_NETLIST_pac_slice="$2" 2>&1
+}
+
+# The netlist as given
+output=$(check clean "$netlist")
+if [ $? -eq 0 ]; then
+  passed=$((passed + 1))
+  echo "as expected: the netlist as given passes"
+else
+  failed=$((failed + 1))
+  echo "not as expected: the netlist as given fails"
+  grep "FAIL\|problem" <<<"$output"
+fi
+
+# Each damaged copy
+for case in "$here"/*.py; do
+  name=$(basename "$case" .py)
+  expected=$(sed -n '1s/^# fails: //p' "$case")
+  [ -n "$expected" ] || continue
+  mkdir -p "$work/$name"
+  if ! python3 "$case" "$netlist" "$work/$name/netlist.v" > "$work/$name/edit.log" 2>&1; then
+    failed=$((failed + 1))
+    echo "not as expected: $name could not damage the netlist"
+    cat "$work/$name/edit.log"
+    continue
+  fi
+  output=$(check "$name" "$work/$name/netlist.v")
+  status=$?
+  if [ $status -ne 0 ] && grep -qE "$expected" <<<"$output" && grep -q '^SCAN SHIFT FAIL' <<<"$output"; then
+    passed=$((passed + 1))
+    echo "caught $name: $(grep -E "$expected" <<<"$output" | head -1 | cut -c1-160)"
+  else
+    failed=$((failed + 1))
+    echo "missed $name (exit $status)"
+    grep "^chain\|^SCAN\|^scan shift" <<<"$output"
+  fi
+done
+echo "scan shift cases: $passed passed, $failed failed"
+[ $failed -eq 0 ]
