@@ -284,9 +284,13 @@ module pac_slice_cpl_queue
 
   assign out_space = (out_used != 3'(OUT_DEPTH));
 
+  // Checks start after the first reset, which reaches the slice a few cycles after power-on
+  bit checks_on = 1'b0;
+  always @(posedge clk) checks_on <= checks_on || port_rst_n === 1'b0;
+
   // one producer per cycle and never beyond the reserved room
-  one_push : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1) !(direct_push && rebuilding));
-  out_room : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1) out_used <= 3'(OUT_DEPTH));
-  held_room : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1) !held_push || (held_count != (HELD_POINTER_WIDTH + 1)'(HELD_DEPTH)));
+  one_push : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1 || !checks_on) !(direct_push && rebuilding));
+  out_room : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1 || !checks_on) out_used <= 3'(OUT_DEPTH));
+  held_room : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1 || !checks_on) !held_push || (held_count != (HELD_POINTER_WIDTH + 1)'(HELD_DEPTH)));
 
 endmodule

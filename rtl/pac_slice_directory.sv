@@ -132,8 +132,12 @@ module pac_slice_directory
     scan_slot <= tree_slot[0];
   end
 
+  // Checks start after the first reset, which reaches the slice a few cycles after power-on
+  bit checks_on = 1'b0;
+  always @(posedge clk) checks_on <= checks_on || port_rst_n === 1'b0;
+
   // a fill and a dirty mark never meet on one slot: the fill takes a skipped issue slot
-  fill_alone : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1)
+  fill_alone : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1 || !checks_on)
     !(fill_write && mark_dirty && (fill_slot == mark_slot)));
 
 endmodule

@@ -295,9 +295,13 @@ module pac_slice_filldrain
     end
   end
 
+  // Checks start after the first reset, which reaches the slice a few cycles after power-on
+  bit checks_on = 1'b0;
+  always @(posedge clk) checks_on <= checks_on || port_rst_n === 1'b0;
+
   // a slot is refilled only after the victim's last write-back beat has gone
-  victim_before_fill : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1) !fill_update || !victim_pending);
-  skip_when_asked : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1) !skip || wants_skip);
-  fill_expected : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1) !mem_fill_valid || fill_beat);
+  victim_before_fill : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1 || !checks_on) !fill_update || !victim_pending);
+  skip_when_asked : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1 || !checks_on) !skip || wants_skip);
+  fill_expected : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1 || !checks_on) !mem_fill_valid || fill_beat);
 
 endmodule

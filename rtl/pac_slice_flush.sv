@@ -67,6 +67,10 @@ module pac_slice_flush
   assign current_epoch = epoch_count[0];
   assign drain_request = draining && (settle == '0) && !old_busy && scan_found;
 
-  release_after_drain : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1) !release_held || (pending && drained));
+  // Checks start after the first reset, which reaches the slice a few cycles after power-on
+  bit checks_on = 1'b0;
+  always @(posedge clk) checks_on <= checks_on || port_rst_n === 1'b0;
+
+  release_after_drain : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1 || !checks_on) !release_held || (pending && drained));
 
 endmodule

@@ -149,7 +149,11 @@ module pac_slice_ingress
     end
   end
 
+  // Checks start after the first reset, which reaches the slice a few cycles after power-on
+  bit checks_on = 1'b0;
+  always @(posedge clk) checks_on <= checks_on || port_rst_n === 1'b0;
+
   // the top sends only while in_ready was high
-  no_overflow : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1) !in_valid || (count != (POINTER_WIDTH + 1)'(DEPTH)));
+  no_overflow : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1 || !checks_on) !in_valid || (count != (POINTER_WIDTH + 1)'(DEPTH)));
 
 endmodule

@@ -228,11 +228,15 @@ module pac_slice_issue
   assign issue_held = held_bound;
   assign issue_forward = stage_atomic && (stage_slot == candidate_slot) && (stage_quarter == candidate_quarter);
 
+  // Checks start after the first reset, which reaches the slice a few cycles after power-on
+  bit checks_on = 1'b0;
+  always @(posedge clk) checks_on <= checks_on || port_rst_n === 1'b0;
+
   // The engine reads or fills a slot only while no atomic of that slot is between issue and write.
   // A drain write-back therefore sees every earlier write, and only later matches keep the line dirty.
-  slot_quiet : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1) !(skip && stage_atomic && (stage_slot == engine_slot)));
+  slot_quiet : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1 || !checks_on) !(skip && stage_atomic && (stage_slot == engine_slot)));
 
   // only one flush is open at a time
-  one_flush : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1) !take_marker || !pending);
+  one_flush : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1 || !checks_on) !take_marker || !pending);
 
 endmodule

@@ -219,6 +219,10 @@ module pac_slice_table
     end
   end
 
-  allocate_not_full : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1) !allocate || !full);
+  // Checks start after the first reset, which reaches the slice a few cycles after power-on
+  bit checks_on = 1'b0;
+  always @(posedge clk) checks_on <= checks_on || port_rst_n === 1'b0;
+
+  allocate_not_full : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1 || !checks_on) !allocate || !full);
 
 endmodule

@@ -119,8 +119,12 @@ module pac_slice_undo_log
     end
   end
 
+  // Checks start after the first reset, which reaches the slice a few cycles after power-on
+  bit checks_on = 1'b0;
+  always @(posedge clk) checks_on <= checks_on || port_rst_n === 1'b0;
+
   // writes in even cycles, reads in odd cycles
-  write_even : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1) !write || even);
-  one_readback : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1) !log_rd_valid || !readback_pending);
+  write_even : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1 || !checks_on) !write || even);
+  one_readback : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1 || !checks_on) !log_rd_valid || !readback_pending);
 
 endmodule

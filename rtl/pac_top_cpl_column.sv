@@ -107,9 +107,13 @@ module pac_top_cpl_column
   assign column_valid = head_valid;
   assign column_data = head_data;
 
+  // Checks start after the first reset, which reaches the column a few cycles after power-on
+  bit checks_on = 1'b0;
+  always @(posedge clk) checks_on <= checks_on || rst_n === 1'b0;
+
   // no completion is dropped
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!tail_valid || head_valid);
       assert ({1'b0, remaining} + {2'b0, north_arrive} + {2'b0, south_arrive} <= 3'd2);
     end

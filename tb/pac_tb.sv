@@ -350,8 +350,15 @@ module pac_tb;
   int flush_after_delay;
   bit flush_after_armed;
 
+  // Power-on reset. rst_n falls 1 ps in, so that the reset synchronizer's asynchronous clear
+  // sees an edge from any start state, as the level would act in silicon.
   initial begin
+    rst_n = 1;
+    #0.001;
     rst_n = 0;
+  end
+
+  initial begin
     next_rst_n = 0;
     req_valid = 0;
     req_data = '0;
@@ -1721,7 +1728,57 @@ module pac_tb;
     end
     wait_quiet();
     check_counters("after the fabric resets");
+    log_read_cut_off();
     finish_run();
+  endtask
+
+  // A LOG_WORD read cut off by hresetn before the slice has answered. The late answer
+  // must be dropped, so the next read gets its own data. The hclk edges drift across
+  // the core cycles from round to round.
+  task automatic log_read_cut_off();
+    pac_ahb_transfer cut;
+    pac_ahb_transfer first_read;
+    int slices[$];
+    int slice;
+    int back;
+    int word;
+
+    for (int index = 0; index < 8; index++)
+      if (model.completed_of_slice[index] > 0)
+        slices.push_back(index);
+    if (slices.size() == 0) begin
+      model.fail("bench: no slice has undo-log entries to read");
+      return;
+    end
+
+    for (int round = 0; round < 12; round++) begin
+      slice = slices[round % slices.size()];
+      back = round % 3 < model.completed_of_slice[slice] ? round % 3 : 0;
+      word = round % 8;
+      write_ok(REG_LOG_SEL, {21'h0, 3'(slice), 8'(model.completed_of_slice[slice] - 1 - back)});
+      repeat (round % 5) @(posedge hclk);
+
+      // The slave raises its request at the second hclk edge of the transfer,
+      // and hresetn is sampled at the third
+      cut = new(0, REG_LOG_WORD0 + 8'(4 * word));
+      u_ahb.queue.push_back(cut);
+      while (cut.started == 0 && !cut.done)
+        @(posedge hclk);
+      @(posedge hclk);
+      u_ahb.start_reset(FABRIC_RESET_HCLK);
+
+      first_read = new(0, REG_ID);
+      u_ahb.queue.push_back(first_read);
+      while (!first_read.done)
+        @(posedge hclk);
+      if (!cut.aborted && !cut.error)
+        model.fail($sformatf("LOG_WORD%0d read cut off by hresetn ended with OKAY", word));
+      if (first_read.error || first_read.aborted)
+        model.fail("ID read in the first cycle after hresetn gave ERROR");
+      else if (first_read.read_data !== ID_VALUE)
+        model.fail($sformatf("ID read %h after a LOG_WORD%0d read was cut off by hresetn", first_read.read_data, word));
+      check_log(slice, back, word, word);
+    end
   endtask
 
   // A read retried until the core side serves it
