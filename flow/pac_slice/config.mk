@@ -68,10 +68,11 @@ export SETUP_SLACK_MARGIN = 0
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))../scripts/slice_pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))../scripts/slice_global_route.tcl
-# The hold buffers at the memory inputs leave one track over the adjusted capacity
-# on three gcell edges, each with free tracks left (run 10). Up to five such tracks
-# go on to detailed routing, which must then end with no violation.
-export SLICE_OVERFLOW_LIMIT = 5
+# The hold buffers at the memory pins and the strap pairs kept over the middle SRAM
+# pair leave one track over the adjusted capacity on three to six gcell edges, each
+# with free tracks left (runs 10 to 12). Up to ten such tracks go on to detailed
+# routing, which must then end with no violation.
+export SLICE_OVERFLOW_LIMIT = 10
 export POST_DETAIL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))../scripts/slice_detail_route.tcl
 
 # Final report

@@ -1,9 +1,9 @@
-# M6 straps stop short of the middle SRAM pair
+# Every second M6 strap pair stops short of the middle SRAM pair
 
 # Over an SRAM, M6 is the only horizontal layer, and over the two middle quarters
 # it carries every west-east signal between the channels. The reserved bands take
 # a third of those tracks and a strap pair a fifth of the rest. The SRAMs under the
-# pair still take their supply from the M5 straps, which reach M6 above and below it.
+# pair take their supply from the M5 straps, which meet the remaining M6 pairs.
 set block [ord::get_db_block]
 set m6 [[$block getTech] findLayer M6]
 set halo [expr {round($::env(SLICE_PAIR_HALO) * [$block getDbUnitsPerMicron])}]
@@ -20,6 +20,50 @@ set right [expr {max([[lindex $pair 0] xMax], [[lindex $pair 1] xMax]) + $halo}]
 set bottom [expr {min([[lindex $pair 0] yMin], [[lindex $pair 1] yMin])}]
 set top [expr {max([[lindex $pair 0] yMax], [[lindex $pair 1] yMax])}]
 
+# Every second strap pair stays, so that no M5 strap runs more than one band period from
+# an M6 strap. With none, the middle SRAMs dropped 1.7% of the supply over their M5 straps
+# (run 11), four times the slice's share.
+set straps [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m6 || [$box xMax] <= $left || [$box xMin] >= $right} {
+        continue
+      }
+      set y_middle [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$y_middle > $bottom && $y_middle < $top} {
+        dict lappend straps [$net getSigType] $y_middle
+      }
+    }
+  }
+}
+set kept {}
+set index 0
+foreach y [lsort -integer -unique [dict get $straps POWER]] {
+  if {$index % 2 == 0} {
+    lappend kept $y
+  }
+  incr index
+}
+foreach y [lsort -integer -unique [dict get $straps GROUND]] {
+  set nearest [lindex [lsort -real -index 0 [lmap power [lsort -integer -unique [dict get $straps POWER]] {list [expr {abs($power - $y)}] $power}]] 0 1]
+  if {$nearest in $kept} {
+    lappend kept $y
+  }
+}
+set reach [expr {[$m6 getWidth] * 2}]
+proc kept_strap {y kept reach} {
+  foreach strap $kept {
+    if {abs($y - $strap) <= $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set cut_straps 0
 set cut_vias 0
 foreach net [$block getNets] {
@@ -30,7 +74,7 @@ foreach net [$block getNets] {
     foreach box [$swire getWires] {
       set y_middle [expr {([$box yMin] + [$box yMax]) / 2}]
       set x_middle [expr {([$box xMin] + [$box xMax]) / 2}]
-      if {$y_middle <= $bottom || $y_middle >= $top} {
+      if {$y_middle <= $bottom || $y_middle >= $top || [kept_strap $y_middle $kept $reach]} {
         continue
       }
       if {[$box isVia]} {
@@ -72,7 +116,8 @@ foreach bterm [$block getBTerms] {
       set layer [$box getTechLayer]
       lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
       set y_middle [expr {($y1 + $y2) / 2}]
-      if {$layer ne $m6 || $y_middle <= $bottom || $y_middle >= $top || $x2 <= $left || $x1 >= $right} {
+      if {$layer ne $m6 || $y_middle <= $bottom || $y_middle >= $top || $x2 <= $left || $x1 >= $right
+          || [kept_strap $y_middle $kept $reach]} {
         lappend shapes [list $layer $x1 $y1 $x2 $y2]
         continue
       }
@@ -93,6 +138,6 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-puts "power grid: $cut_straps M6 straps and $cut_vias M5-M6 vias cut over the middle SRAM pair"
+puts "power grid: $cut_straps M6 straps and $cut_vias M5-M6 vias cut over the middle SRAM pair, [llength $kept] straps kept"
 
 source [file join [file dirname [info script]] write_floorplan_def.tcl]

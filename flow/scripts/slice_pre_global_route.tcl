@@ -5,8 +5,8 @@ set_placement_padding -masters [get_lib_cells */HB*] -left 1 -right 1
 # M6 capacity
 # The platform's 25% cut of every layer stands in for pin access and for the strap
 # pairs, which global routing does not count on M6. Over the middle SRAM pair there
-# are neither, because the grid leaves that stretch of M6 to signals, so only 5%
-# is cut there and the 25% is kept elsewhere (0.95 times 0.79).
+# is no pin access and only every second strap pair, so 15% is cut there and the
+# 25% is kept elsewhere (0.85 times 0.88).
 set block [ord::get_db_block]
 set microns [expr {double([$block getDbUnitsPerMicron])}]
 set halo [expr {round($::env(SLICE_PAIR_HALO) * $microns)}]
@@ -23,11 +23,11 @@ set die_left [expr {[$die xMin] / $microns}]
 set die_right [expr {[$die xMax] / $microns}]
 set die_bottom [expr {[$die yMin] / $microns}]
 set die_top [expr {[$die yMax] / $microns}]
-set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M6 0.15
 foreach region [list \
   [list $die_left $die_bottom $left $die_top] \
   [list $right $die_bottom $die_right $die_top] \
   [list $left $die_bottom $right $bottom] \
   [list $left $top $right $die_top]] {
-  set_global_routing_region_adjustment $region -layer M6 -adjustment 0.21
+  set_global_routing_region_adjustment $region -layer M6 -adjustment 0.12
 }
