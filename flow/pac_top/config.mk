@@ -23,7 +23,8 @@ export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/../scripts/top_scan_swap.tcl
 export FOOTPRINT_TCL     = $(DESIGN_DIR)/../scripts/top_slice_place.tcl
 export IO_CONSTRAINTS    = $(DESIGN_DIR)/../scripts/top_pin_place.tcl
 
-# Rows are cut wider than half the largest channel, so cells sit in the spine only.
+# Rows are cut wider than half the largest channel, so cells sit in the spine and
+# in the port-buffer strips along the north and south edges only.
 export MACRO_ROWS_HALO_X = 6.0
 export MACRO_ROWS_HALO_Y = 2.16
 
@@ -31,13 +32,12 @@ export MACRO_ROWS_HALO_Y = 2.16
 export PDN_TCL      = $(DESIGN_DIR)/../scripts/top_pdn.tcl
 export POST_PDN_TCL = $(DESIGN_DIR)/../scripts/top_bump_sources.tcl
 
-# Placement
-# The memory ports run straight into the slices at the edges; a port buffer
-# would sit in the spine and double the wire.
+# Placement. Every port gets a buffer beside its pin, by our own script, and those of
+# the memory links sit in the rows between the die edge and the slices.
 export DONT_BUFFER_PORTS     = 1
 export PLACE_DENSITY         = 0.45
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/../scripts/top_scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../scripts/top_place_def.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../scripts/top_port_buffers.tcl
 
 # Clock tree, balanced against the slices' own insertion delay
 export PRE_CTS_TCL  = $(DESIGN_DIR)/../scripts/top_cts.tcl
@@ -58,6 +58,10 @@ export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../scripts/slice_global_route.tcl
+# The slice's gate to detailed routing serves here too. Two gcell edges in the spine,
+# beside slice pins, stay one or two tracks over after every incremental pass (run 12);
+# up to four such tracks go on, and detailed routing must then end with no violation.
+export SLICE_OVERFLOW_LIMIT  = 4
 export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/../scripts/slice_detail_route.tcl
 
 # Final report and GDS, with the slices' layout merged

@@ -30,9 +30,14 @@ foreach { x y net_name } $::bump_sites {
     if { abs($center - $x) > $half_pad || $y < $y_min || $y > $y_max } {
       continue
     }
+    # Points beyond a strap's end, under a pad at the array's edge, are left out.
     foreach fraction $spread {
+      set point_y [expr { round($y + $fraction * 2 * $half_pad) }]
+      if { $point_y < $y_min || $point_y > $y_max } {
+        continue
+      }
       lappend points($net_name) [format {["M9", %.3f, %.3f]} \
-        [expr { $center / double($dbu) }] [expr { ($y + $fraction * 2 * $half_pad) / $dbu }]]
+        [expr { $center / double($dbu) }] [expr { $point_y / double($dbu) }]]
     }
     incr found
   }

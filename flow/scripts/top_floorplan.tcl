@@ -22,9 +22,21 @@ set slice_master [[$block findInst [lindex $slice_names 0]] getMaster]
 set slice_width [expr { [$slice_master getWidth] / double($dbu) }]
 set slice_height [expr { [$slice_master getHeight] / double($dbu) }]
 
-# Channel between neighbouring slices and margin from die edge to slice
+# Channel between neighbouring slices and margin from die edge to core
 set channel 10.0
 set edge_margin 2.16
+
+# Each memory port gets a buffer next to its pin, in a strip of rows between the core's
+# north or south edge and the slices. A slice edge holds about 560 port buffers, which
+# take 17% of eight rows (2.16 um) across its width. The rows halo comes on top.
+set port_rows 8
+foreach library [[ord::get_db] getLibs] {
+  set site [$library findSite $::env(PLACE_SITE)]
+  if { $site ne "NULL" } {
+    set row_height [expr { [$site getHeight] / double($dbu) }]
+  }
+}
+set port_strip [expr { $::env(MACRO_ROWS_HALO_Y) + $port_rows * $row_height }]
 
 # Spine height
 # The request bus runs the whole spine and each column's completion bus runs
@@ -65,7 +77,7 @@ set spine_cell_density 0.4
 set spine_for_cells [expr { $cell_area / ($spine_cell_density * ($die_width - 2 * $edge_margin)) }]
 
 set spine_height [expr { max($spine_for_wires, $spine_for_cells) }]
-set die_height [expr { 2 * $edge_margin + 2 * $slice_height + $spine_height }]
+set die_height [expr { 2 * ($edge_margin + $port_strip) + 2 * $slice_height + $spine_height }]
 
 # One M6 pitch more each way leaves room to move the slices onto the M6 tracks.
 set m6 [$tech findLayer M6]
@@ -96,10 +108,10 @@ for { set index 0 } { $index < $slice_count } { incr index } {
   set column [expr { $index % $columns }]
   set x [expr { $edge_margin + $column * ($slice_width + $channel) }]
   if { $index < $columns } {
-    set y [expr { $edge_margin + $slice_height + $spine_height }]
+    set y [expr { $edge_margin + $port_strip + $slice_height + $spine_height }]
     set orient R0
   } else {
-    set y $edge_margin
+    set y [expr { $edge_margin + $port_strip }]
     set orient MX
   }
   lappend ::slice_plan [lindex $slice_names $index] $x $y $orient

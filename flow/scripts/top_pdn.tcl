@@ -73,6 +73,26 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 \
   -offset [expr { [um [expr { $spine_low - [$core yMin] }]] + $spine_margin }] \
   -number_of_straps [expr { int(($spine_span - 5.4 - 0.288) / 10.8) + 1 }]
 
+# M6 in the port-buffer strips, one pair in each, which the M5 straps there and the M7
+# straps above meet
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "pac_slice" } {
+    continue
+  }
+  if { [$inst getOrient] eq "MX" } {
+    set south_strip [um [expr { [[$inst getBBox] yMin] - [$core yMin] }]]
+  } else {
+    set north_strip [um [expr { [$core yMax] - [[$inst getBBox] yMax] }]]
+  }
+}
+set strip_rows [expr { $south_strip - $::env(MACRO_ROWS_HALO_Y) }]
+set strip_pair [expr { 2 * 0.288 + 0.096 }]
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 \
+  -offset [expr { ($strip_rows - $strip_pair) / 2 }] -number_of_straps 1
+set north_rows [expr { $north_strip - $::env(MACRO_ROWS_HALO_Y) }]
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 \
+  -offset [expr { [um [$core dy]] - $north_rows + ($north_rows - $strip_pair) / 2 }] -number_of_straps 1
+
 # M7 over the whole die, VDD and VSS 5.4 um apart
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
 
@@ -102,8 +122,8 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # M6 straps out of the channels and the edge margins, and close to the
 # slices only on their spine edge.
 set side_halo 6.0
-set outer_halo 3.0
 set spine_halo $::env(MACRO_ROWS_HALO_Y)
+set outer_halo $spine_halo
 define_pdn_grid -macro -name slice_north -cells pac_slice -orient R0 \
   -halo [list $side_halo $spine_halo $side_halo $outer_halo] -voltage_domains CORE
 add_pdn_connect -grid slice_north -layers {M6 M7} -cut_pitch {0.078 0.078}

@@ -1,0 +1,93 @@
+# A buffer at every port but the clocks, placed beside its pin: in the port-buffer strip
+# for the memory links on the north and south edges, just inside the core on the west and
+# east edges. The stock port buffering placed the south strip's buffers in the spine.
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set microns [$block getDbUnitsPerMicron]
+set buffer_cell BUFx4_ASAP7_75t_R
+set master [[ord::get_db] findMaster $buffer_cell]
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  lappend clock_ports {*}[get_full_name [get_property $clock sources]]
+}
+
+# Rows of the strips, between the core edge and the slices
+set south_edge [$core yMax]
+set north_edge [$core yMin]
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  if { [$inst getOrient] eq "MX" } {
+    set south_edge [expr { min($south_edge, [[$inst getBBox] yMin]) }]
+  } else {
+    set north_edge [expr { max($north_edge, [[$inst getBBox] yMax]) }]
+  }
+}
+set south_top [$core yMin]
+set north_bottom [$core yMax]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box yMax] <= $south_edge } {
+    set south_top [expr { max($south_top, [$box yMax]) }]
+  }
+  if { [$box yMin] >= $north_edge } {
+    set north_bottom [expr { min($north_bottom, [$box yMin]) }]
+  }
+}
+set inset [expr { round(1.0 * $microns) }]
+
+set count 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if { $name in $clock_ports || $net eq "NULL" || [$bterm getSigType] in {POWER GROUND} } {
+    continue
+  }
+  if { [llength [$net getITerms]] == 0 || [$bterm getIoType] ni {INPUT OUTPUT} } {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  if { $y <= [$core yMin] } {
+    set y [expr { ([$core yMin] + $south_top) / 2 }]
+  } elseif { $y >= [$core yMax] } {
+    set y [expr { ($north_bottom + [$core yMax]) / 2 }]
+  } elseif { $x <= [$core xMin] } {
+    set x [expr { [$core xMin] + $inset }]
+  } else {
+    set x [expr { [$core xMax] - $inset }]
+  }
+
+  # The buffer takes every load of an input port, or drives an output port alone.
+  set buffer [odb::dbInst_create $block $master port_buffer_$count]
+  set port_net [odb::dbNet_create $block port_net_$count]
+  if { [$bterm getIoType] eq "INPUT" } {
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      set held [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $port_net
+      $load setDoNotTouch $held
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  } else {
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
+  $buffer setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
+  $buffer setPlacementStatus PLACED
+  incr count
+}
+global_connect
+puts "port buffers: $count ports buffered with $buffer_cell"
+
+source [file join [file dirname [info script]] top_place_def.tcl]
