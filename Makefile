@@ -11,7 +11,7 @@ TOP_RESULTS := $(call flow_results,pac_top)
 SLICE_VIEWS := build/pac_slice/views
 SIGNOFF ?= signoff
 
-.PHONY: all ci bench place place-pac_slice place-pac_top check-floorplan check-top-floorplan \
+.PHONY: all ci signoff handoff bench place place-pac_slice place-pac_top check-floorplan check-top-floorplan \
 	route-pac_slice views-pac_slice route-pac_top views-pac_top check-m6-bands check-sram-clocks \
 	equiv-placed early xcheck clean FORCE
 
@@ -55,13 +55,16 @@ scan-sim-pac_top: $(SCAN_NETLIST_pac_top)
 SLICE_PLACE_SCRIPTS := floorplan.tcl scan_swap.tcl macro_place.tcl m6_reserve.tcl pdn_slice.tcl \
 	pin_place.tcl scan_stitch.tcl write_floorplan_def.tcl write_placed_def.tcl
 
+# The back-end scripts count too, since the routed results sit behind the placed ones.
 build/stamps/pac_slice_place.sha: FORCE $(SYNTH_DIR)/pac_slice/synth.v
 	scripts/stamp.sh $@ $(SYNTH_DIR)/pac_slice/synth.v flow/pac_slice/config.mk \
-		constraints/pac_slice_func.sdc $(addprefix flow/scripts/,$(SLICE_PLACE_SCRIPTS))
+		constraints/pac_slice_func.sdc $(addprefix flow/scripts/,$(SLICE_PLACE_SCRIPTS)) \
+		$(wildcard flow/scripts/slice_*.tcl)
 
 build/stamps/pac_top_place.sha: FORCE $(SYNTH_DIR)/pac_top/synth.v $(SLICE_VIEWS)/pac_slice.lef
 	scripts/stamp.sh $@ $(SYNTH_DIR)/pac_top/synth.v flow/pac_top/config.mk \
-		constraints/pac_top_func.sdc $(wildcard flow/scripts/top_*.tcl) $(wildcard $(SLICE_VIEWS)/*)
+		constraints/pac_top_func.sdc $(wildcard flow/scripts/top_*.tcl) $(wildcard $(SLICE_VIEWS)/*) \
+		flow/scripts/slice_global_route.tcl flow/scripts/slice_detail_route.tcl flow/scripts/slice_final.tcl
 
 # Slice: floorplan, scan swap, macros, grid, pins, placement and scan stitching
 $(SLICE_RESULTS)/3_3_place_gp.def: build/stamps/pac_slice_place.sha
@@ -113,7 +116,9 @@ route-pac_top: $(TOP_RESULTS)/6_final.gds
 
 # Top: abstract and a timing view per corner, each in a session of its own
 TOP_VIEWS := build/pac_top/views
+TOP_TYP_LIBS = $$(TC_NLDM_LIB_FILES) $(CURDIR)/$(SLICE_VIEWS)/pac_slice_typ.lib
 top_view = VIEW=$(1) VIEWS_DIR=$(CURDIR)/$(TOP_VIEWS) $(top_flow) CORNERS=$(2) \
+	TYP_LIB_FILES='$(TOP_TYP_LIBS)' \
 	run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_views.tcl RUN_LOG_NAME_STEM=views_$(1)_$(2)
 
 $(TOP_VIEWS)/pac_top.lef: $(TOP_RESULTS)/6_final.gds
@@ -155,6 +160,25 @@ xcheck: build/xcheck/files.f
 build/xcheck/files.f: design.json FORCE
 	mkdir -p $(@D)
 	python3 scripts/file_list.py design.json tests/xcheck/pac_xcheck_tb.sv > $@
+
+# Sign-off of both levels from a clean checkout, then the project's own checks and the
+# hand-off views. The slice goes first, because the top's levels check reads its run. Every
+# step runs, and the target fails at the end if any of them did.
+OWN_CHECKS = check-floorplan check-m6-bands check-top-floorplan check-sram-clocks \
+	scan-sim-pac_slice scan-sim-pac_top
+
+signoff: views-pac_slice views-pac_top
+	status=0; \
+	$(SIGNOFF) run signoff/pac_slice.toml || status=1; \
+	$(SIGNOFF) run signoff/pac_top.toml || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; done; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	exit $$status
+
+# GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode of both levels,
+# from the routed layouts and their sign-off runs
+handoff:
+	scripts/handoff.sh build/handoff
 
 # What CI runs on every landing
 ci: bench place-pac_slice check-floorplan check-sram-clocks equiv-placed early xcheck

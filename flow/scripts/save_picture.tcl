@@ -1,4 +1,5 @@
-# Picture of a layout from its DEF: PICTURE_DEF in, PICTURE_FILE out, optional PICTURE_LEFS and PICTURE_WIDTH
+# Picture of a layout from its DEF: PICTURE_DEF in, PICTURE_FILE out, optional PICTURE_LEFS,
+# PICTURE_WIDTH and PICTURE_ROUTED (1 draws every layer with the signal wires)
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -15,11 +16,15 @@ if {[info exists ::env(PICTURE_LEFS)]} {
 read_def $::env(PICTURE_DEF)
 
 # Cells, macros, straps and the reserved M6 bands; no signal wires or tracks
-set options {}
-foreach {control value} {
+set controls {
   Layers/* false Layers/M5 true Layers/M6 true Nets/Signal false Nets/Clock false Tracks/* false
   Instances/* true Blockages/* true
-} {
+}
+if {[info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED)} {
+  set controls {Tracks/* false Instances/Physical/* false}
+}
+set options {}
+foreach {control value} $controls {
   lappend options -display_option [list $control $value]
 }
 set width 1000
