@@ -11,7 +11,7 @@ TOP_RESULTS := $(call flow_results,pac_top)
 SLICE_VIEWS := build/pac_slice/views
 SIGNOFF ?= signoff
 
-.PHONY: all ci signoff handoff bench place place-pac_slice place-pac_top check-floorplan check-top-floorplan \
+.PHONY: all ci signoff handoff check-slvt check-sram-power flat-timing check-targets check-cases bench place place-pac_slice place-pac_top check-floorplan check-top-floorplan \
 	route-pac_slice views-pac_slice route-pac_top views-pac_top check-m6-bands check-sram-clocks \
 	equiv-placed early xcheck clean FORCE
 
@@ -161,11 +161,40 @@ build/xcheck/files.f: design.json FORCE
 	mkdir -p $(@D)
 	python3 scripts/file_list.py design.json tests/xcheck/pac_xcheck_tb.sv > $@
 
+SLICE_SIGNOFF := build/signoff/pac_slice
+TOP_SIGNOFF := build/signoff/pac_top
+
+# SLVT share of each level's cells, from the final netlists
+check-slvt:
+	python3 scripts/check_slvt.py pac_slice=$(SLICE_SIGNOFF)/layout/final.v pac_top=$(TOP_SIGNOFF)/layout/final.v
+
+# Each SRAM's power in the slice's workload run, with the adder of the IR analysis
+check-sram-power:
+	python3 scripts/check_sram_power.py --table $(SLICE_SIGNOFF)/power/instances.tsv --limits signoff/pac_slice.limits.toml
+
+# Flat timing of the top with its eight slices, every mode at SS and FF (about 10 GB per session)
+flat-timing:
+	python3 scripts/flat_timing.py --config signoff/pac_top.toml --level pac_top=$(TOP_SIGNOFF) \
+		--level pac_slice=$(SLICE_SIGNOFF) --out build/checks/flat_timing/pac_top --jobs 2
+
+# Targets that neither sign-off nor the checks above measure
+check-targets:
+	python3 scripts/check_targets.py --slice-netlist $(SLICE_SIGNOFF)/layout/final.v \
+		--top-netlist $(TOP_SIGNOFF)/layout/final.v --slice-report $(SLICE_SIGNOFF)/report.json \
+		--top-report $(TOP_SIGNOFF)/report.json --bumps $(TOP_RESULTS)/bump_sources.toml
+
+# The own checks on their damaged inputs
+check-cases:
+	tests/cases/slvt/run_cases.sh
+	tests/cases/sram_power/run_cases.sh
+	tests/cases/targets/run_cases.sh
+	tests/cases/flat_timing/run_cases.sh $(SLICE_SIGNOFF) $(TOP_SIGNOFF)
+
 # Sign-off of both levels from a clean checkout, then the project's own checks and the
 # hand-off views. The slice goes first, because the top's levels check reads its run. Every
 # step runs, and the target fails at the end if any of them did.
 OWN_CHECKS = check-floorplan check-m6-bands check-top-floorplan check-sram-clocks \
-	scan-sim-pac_slice scan-sim-pac_top
+	scan-sim-pac_slice scan-sim-pac_top check-slvt check-sram-power flat-timing check-targets
 
 signoff: views-pac_slice views-pac_top
 	status=0; \
