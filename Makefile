@@ -147,10 +147,10 @@ early: $(SLICE_RESULTS)/3_3_place_gp.def $(SYNTH_DIR)/pac_top/synth.v
 	$(SIGNOFF) run signoff/pac_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.def
 	$(SIGNOFF) run signoff/pac_top.toml --early $(SYNTH_DIR)/pac_top/synth.v
 
-# Testbench and its mutation check, at both levels
+# Testbench, its mutation check and, from RTL freeze on, code coverage, at both levels
 bench:
-	$(SIGNOFF) run signoff/pac_slice.toml --only lock,design,bench,mutants
-	$(SIGNOFF) run signoff/pac_top.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/pac_slice.toml --only lock,design,bench,mutants,coverage
+	$(SIGNOFF) run signoff/pac_top.toml --only lock,design,bench,mutants,coverage
 
 # Four-state check that no control output is unknown after reset
 xcheck: build/xcheck/files.f
