@@ -63,25 +63,24 @@ foreach bterm [$block getBTerms] {
     set x [expr { [$core xMax] - $inset }]
   }
 
-  # The buffer takes every load of an input port, or drives an output port alone.
+  # The port keeps its net, which carries the port's name in the netlist. Every other pin
+  # of that net moves to a new net behind the buffer.
   set buffer [odb::dbInst_create $block $master port_buffer_$count]
-  set port_net [odb::dbNet_create $block port_net_$count]
+  set inner_net [odb::dbNet_create $block port_net_$count]
+  foreach iterm [$net getITerms] {
+    set cell [$iterm getInst]
+    set held [$cell isDoNotTouch]
+    $cell setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $inner_net
+    $cell setDoNotTouch $held
+  }
   if { [$bterm getIoType] eq "INPUT" } {
-    foreach iterm [$net getITerms] {
-      set load [$iterm getInst]
-      set held [$load isDoNotTouch]
-      $load setDoNotTouch 0
-      $iterm disconnect
-      $iterm connect $port_net
-      $load setDoNotTouch $held
-    }
     [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm Y] connect $inner_net
   } else {
-    $bterm disconnect
-    $bterm connect $port_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm Y] connect $net
   }
   $buffer setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
   $buffer setPlacementStatus PLACED
