@@ -48,8 +48,9 @@ set memory_outputs [get_ports {mem_rd_valid mem_rd_line mem_wr_valid mem_wr_line
 set_input_delay {*}$outside -max 600 $memory_inputs
 # The top wires these pins straight to its own ports, with no rows nearby for a hold buffer,
 # and at the fast corner the top's registers are clocked about 35 ps ahead of the slice's.
-# The slice takes that hold on its side.
-set_input_delay {*}$outside -min -50 $memory_inputs
+# The slice takes that hold on its side, with 10 ps more than the 50 ps that left a memory
+# input 0.8 ps short at sign-off (run 11b).
+set_input_delay {*}$outside -min -60 $memory_inputs
 set_output_delay {*}$outside -max 600 $memory_outputs
 # These pins also go straight to the top's ports. With 5% OCV at the fast corner the slice's
 # earliest launch comes up to 20 ps ahead of the top's registers, so the slice holds its

@@ -45,7 +45,7 @@ set memory_inputs [get_ports {mem_rd_credit mem_fill_valid mem_fill_data mem_wr_
 set memory_outputs [get_ports {mem_rd_valid mem_rd_line mem_wr_valid mem_wr_line mem_wr_data mem_wr_last}]
 set_input_delay {*}$outside -max 600 $memory_inputs
 # The slice takes the top's hold on these pins, as in the functional mode.
-set_input_delay {*}$outside -min -50 $memory_inputs
+set_input_delay {*}$outside -min -60 $memory_inputs
 set_output_delay {*}$outside -max 600 $memory_outputs
 # These pins also go straight to the top's ports. With 5% OCV at the fast corner the slice's
 # earliest launch comes up to 20 ps ahead of the top's registers, so the slice holds its

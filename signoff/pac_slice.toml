@@ -36,7 +36,7 @@ output_ns = [0.0, 0.6]
 # and launch up to 20 ps before them, so the slice keeps that hold on its side.
 [[timing.port]]
 name = "mem_*"
-input_ns = [-0.05, 0.6]
+input_ns = [-0.06, 0.6]
 output_ns = [-0.025, 0.6]
 
 # While shifting, the top's scan ports take 4.0 ns and the wire across the spine up to 1.0 ns.

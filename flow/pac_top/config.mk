@@ -62,7 +62,7 @@ export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../scripts/slice_global_route.tcl
 # beside slice pins, stay one or two tracks over after every incremental pass (run 12);
 # up to four such tracks go on, and detailed routing must then end with no violation.
 export SLICE_OVERFLOW_LIMIT  = 4
-export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/../scripts/slice_detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/../scripts/top_detail_route.tcl
 
 # Final report and GDS, with the slices' layout merged
 export PRE_FINAL_REPORT_TCL  = $(DESIGN_DIR)/../scripts/top_pre_final.tcl

@@ -17,10 +17,12 @@ foreach corner {slow fast} {
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 
-# Hold is repaired here to twice the margin, because placement estimates move by a
-# few picoseconds at global routing.
-set ::env(HOLD_SLACK_MARGIN) [expr {2 * $::env(HOLD_SLACK_MARGIN)}]
-repair_timing_helper
+# Only hold is repaired here, to twice the margin, because placement estimates move by
+# a few picoseconds at global routing. Setup waits for global routing: the estimate of a
+# wire across a slice (the memory flush handshakes, the spine's taps) reads over a
+# nanosecond late, because no estimate layer fits a wire over a hardened block, and
+# setup repair on it here once inserted 16,668 buffers into the spine and strips (run 13).
+repair_timing -hold -hold_margin [expr {2 * $::env(HOLD_SLACK_MARGIN)}] -verbose
 
 set_placement_padding -masters [get_lib_cells */HB*] -left 1 -right 1
 detailed_placement
