@@ -1,5 +1,4 @@
 Layout runs
-08     slice  global route (turned SRAMs)  +43.8        0          +10.3 (FF)   4 tracks    not run     after global route
 ===========
 
 One row per run that decided something, failed ones included. Slack is at the slow corner (SS,
@@ -19,6 +18,12 @@ Run  Level  Stage reached                WNS (ps)  TNS (ps)  Hold (ps)   Overflo
 07   top    global placement             +31.68    0         not read    0.0989     not run     10,840 cells, die 587x494 um
 08   slice  global route (turned SRAMs)  +43.8     0         +10.3 (FF)  4 tracks   not run     16,355 um2 with SRAMs, 55%
 09   slice  GDS                          +41.3     0         +2.5 (FF)   0          0 (router)  42,223 cells, 55.04%
+10   top    GDS (third route)            +47.2     0         +9.2 (FF)   0          0 (router)  19,838 cells, die 587x494 um
+11a  slice  GDS, full sign-off           +31.8     0         +5.0 (FF)   3 tracks   0 (router)  42,602 cells, 55.19%
+11b  slice  GDS (straps kept)            +42.8     0         +1.9 (FF)   6 tracks   0 (router)  42,921 cells, 55.22%
+12   top    GDS (port buffers)           +57.1     0         +9.9 (FF)   3 tracks   0 (router)  25,712 cells, die 587x503 um
+11c  slice  GDS (60 ps memory hold)      +52.2     0         +9.7 (FF)   5 tracks   0 (router)  43,020 cells, 55.28%
+13c  top    GDS (routed repair)          +7.7      0         +18.4 (FF)  2 tracks   0 (router)  30,901 cells, die 587x503 um
 ===  =====  ===========================  ========  ========  ==========  =========  ==========  =============================
 
 Each decision is recorded beside this table (``rNN_*.rst``).
