@@ -11,7 +11,7 @@ TOP_RESULTS := $(call flow_results,pac_top)
 SLICE_VIEWS := build/pac_slice/views
 SIGNOFF ?= signoff
 
-.PHONY: all ci signoff handoff check-slvt check-sram-power flat-timing check-targets check-cases bench place place-pac_slice place-pac_top check-floorplan check-top-floorplan \
+.PHONY: all ci signoff handoff figures check-slvt check-sram-power flat-timing check-targets check-cases bench place place-pac_slice place-pac_top check-floorplan check-top-floorplan \
 	route-pac_slice views-pac_slice route-pac_top views-pac_top check-m6-bands check-sram-clocks \
 	equiv-placed early xcheck clean FORCE
 
@@ -189,6 +189,22 @@ check-cases:
 	tests/cases/sram_power/run_cases.sh
 	tests/cases/targets/run_cases.sh
 	tests/cases/flat_timing/run_cases.sh $(SLICE_SIGNOFF) $(TOP_SIGNOFF)
+
+# Figures of the documents, from the routed layouts and the sign-off runs' drop analyses
+# (0.63 V is the slow corner's supply, at which both analyses run)
+FIGURES = doc/figures
+# The top's drop analysis, from its full run or a later power and IR run (TOP_IR=build/signoff/pac_top_ir)
+TOP_IR ?= $(TOP_SIGNOFF)
+picture = QT_QPA_PLATFORM=offscreen PICTURE_ROUTED=1 PICTURE_WIDTH=$(3) PICTURE_DEF=$(1) \
+	PICTURE_LEFS="$(4)" PICTURE_FILE=$(CURDIR)/$(2) openroad -exit -no_init flow/scripts/save_picture.tcl > /dev/null
+
+figures:
+	$(call picture,$(SLICE_RESULTS)/6_final.def,$(FIGURES)/pac_slice_routed.png,400,)
+	$(call picture,$(TOP_RESULTS)/6_final.def,$(FIGURES)/pac_top_routed.png,700,$(SLICE_VIEWS)/pac_slice.lef)
+	python3 scripts/ir_map.py $(SLICE_SIGNOFF)/ir/VDD.voltage.csv 0.63 $(FIGURES)/pac_slice_ir_vdd.png --width 240
+	python3 scripts/ir_map.py $(SLICE_SIGNOFF)/ir/VSS.voltage.csv 0.63 $(FIGURES)/pac_slice_ir_vss.png --ground --width 240
+	python3 scripts/ir_map.py $(TOP_IR)/ir/VDD.voltage.csv 0.63 $(FIGURES)/pac_top_ir_vdd.png --width 300
+	python3 scripts/ir_map.py $(TOP_IR)/ir/VSS.voltage.csv 0.63 $(FIGURES)/pac_top_ir_vss.png --ground --width 300
 
 # Sign-off of both levels from a clean checkout, then the project's own checks and the
 # hand-off views. The slice goes first, because the top's levels check reads its run. Every

@@ -1,0 +1,126 @@
+Power grid
+==========
+
+The completer has one supply, VDD, and one ground, VSS, at 0.7 V nominal (0.63 V at the slow corner
+that the IR analysis uses). Supply enters only through the M9 bump array of the top. The slices are
+hardened with their own grid, which ends on M6 with supply pins that the top's M7 straps land on.
+Both grids are drawn by the layout scripts named below, and every figure here comes from the
+sign-off command's static IR analysis of the runs named with it.
+
+Slice grid
+----------
+
+The slice owns M1 to M6, less the reserved M6 bands (28 of every 84 tracks, with a period of
+5.376 um), which the top uses for its memory buses. The grid is drawn by
+``flow/scripts/pdn_slice.tcl`` and trimmed by ``flow/scripts/slice_pdn_trim.tcl``.
+
+=========  ================================  ======================  ==============================
+Layer      Shape                             Pitch                   Reason
+=========  ================================  ======================  ==============================
+M1, M2     0.018 um rails on every row       0.54 um (two rows)      the cells' own supply pins
+M5         VDD and VSS pairs, 0.12 um wide,  2.688 um (half a band   most of the slice's drop is along
+           0.072 um apart                    period)                 the rails between M5 pairs, so
+                                                                     the pairs stand close
+M6         VDD and VSS pairs, 0.288 um wide, 5.376 um (one band      centred in the gap between two
+           0.096 um apart                    period)                 bands, so the pattern is its own
+                                                                     mirror image about x and serves
+                                                                     both slice rows of the top
+=========  ================================  ======================  ==============================
+
+Vias join M1 to M2, M2 to M5 and M5 to M6 wherever the straps cross. The SRAMs have their supply
+pins on M4, and the M5 straps that cross them are joined to those pins by a macro grid. The M6
+straps are the slice's supply pins.
+
+Over the middle pair of write-buffer SRAMs (quarters 2 and 1), M6 is the only horizontal layer and
+carries every west-east signal between the slice's channels. Every second M6 strap pair is cut
+there, with its vias and pin shapes. Run 09 cut them all, which routed with no overflow but left
+the SRAMs under the pair fed only along their M5 straps, up to 40 um from the nearest M6 strap:
+the sign-off analysis of run 11 read 1.71% of drop on VDD and 1.57% on VSS there, four times the
+slice's share. With every second pair kept, no M5 strap runs more than one band period from an
+M6 strap.
+
+Top grid
+--------
+
+The top's grid is drawn by ``flow/scripts/top_pdn.tcl``. M7 to M9 serve the whole die, and the
+lower layers only the spine and the port-buffer strips along the north and south edges, where the
+top's own cells sit.
+
+=========  ================================  ======================  ==============================
+Layer      Shape                             Pitch                   Reason
+=========  ================================  ======================  ==============================
+M1, M2     0.018 um rails on every row       0.54 um                 the cells' supply pins
+M5         VDD and VSS pairs, 0.12 um wide   5.4 um                  as in the slice; cut back to
+                                                                     the spine and the strips
+M6         pairs 0.288 um wide               10.8 um in the spine,   joins M5 to M7 there, and stays
+                                             one pair in each strip  out of the slices' bands
+M7         pairs 0.544 um wide, 5.4 um       10.8 um over the die    lands on every slice M6 pin
+           apart                                                     pair at a 0.078 um cut pitch
+M8, M9     four 1.6 um straps in a 13.0 um   50 um, under each bump  carry the bump current to M7;
+           band, VDD and VSS alternating     row (M8) and column     a band fits under a 16 um pad
+                                             (M9)
+=========  ================================  ======================  ==============================
+
+The bumps stand at a 50 um pitch, VDD and VSS alternating in both directions, and each lands on a
+16 um pad over the M9 straps of its own net. The grid generator's default via arrays above M6 break
+the kit's cut spacing, so the M6 to M7 vias are drawn at a 0.078 um cut pitch and the M8 to M9
+vias at 0.114 um. The platform gives M8 and M9 no resistance, so the layout flow's own final
+report sets them to the extraction rules' values; the sign-off analysis uses the kit's.
+
+In the sign-off IR analysis each bump feeds its net at four points along each of its net's M9
+straps under the pad, at 1/8 and 3/8 of the pad from its centre, so the current spreads as it does
+under a real pad. ``flow/scripts/top_bump_sources.tcl`` writes those points in the grid step, and
+the committed copy (``signoff/pac_top.bumps.toml``) must equal the one built. Points that would
+fall past the end of a strap, under the pads at the array's edge, are left out.
+
+Power and drop
+--------------
+
+The analysis uses the workload run's activity at the slow corner. Each 256x128 SRAM is charged
+3.0 mW and each 256x64 SRAM at least 1.8 mW (the models' own 2.55 mW plus 0.45 mW where needed),
+which is the rate that the requirements state. Every figure that rests on the SRAM models is an
+estimate.
+
+====================================  ============  ============  ============  ==========================
+Level                                 Power         VDD drop      VSS drop      Share of the budget
+====================================  ============  ============  ============  ==========================
+Slice (each of eight)                 23.71 mW      0.181%        0.152%        0.4%
+Top, eight slices included            200.84 mW     1.150%        1.218%        2.0%
+Both levels, workload power           --            1.33%         1.37%         2.4%
+Both levels, 1.25 times that          --            1.66%         1.71%         3% (the requirement)
+====================================  ============  ============  ============  ==========================
+
+The slice's figures come from its full sign-off run of the routed run 11c, fed over its 48 M6 pin
+shapes on each net as the top's M7 straps feed them. The top's figures come from a power and IR
+run of the routed run 13c (``signoff run signoff/pac_top.toml --only power,ir``) made after the
+slice's run had finished, so that each slice counts with the 23.71 mW of its own run. The top's
+full run had started before the slice's run ended and counted the slices with their Liberty views
+alone, which carry no power; ``make signoff`` runs the levels in order and does not meet this.
+The worst points are a clock leaf buffer at (113.1, 59.7) um in the slice, and the supply
+pins of ``u_slice1`` (VDD) and ``u_slice7`` (VSS) at the top, where the current of a whole slice
+enters from the M7 straps between two bump columns.
+
+.. figure:: figures/pac_slice_ir_vdd.png
+   :width: 240
+
+   Slice, VDD: worst 1.14 mV (0.181%) in red, black where no pin lies (the six SRAMs).
+
+.. figure:: figures/pac_slice_ir_vss.png
+   :width: 240
+
+   Slice, VSS: worst 0.96 mV (0.152%).
+
+.. figure:: figures/pac_top_ir_vdd.png
+   :width: 300
+
+   Top, VDD: worst 7.24 mV (1.150%). The spine's cells show as the band across the middle and the
+   port-buffer strips as the lines along the edges; each slice is a row of its supply pins.
+
+.. figure:: figures/pac_top_ir_vss.png
+   :width: 300
+
+   Top, VSS: worst 7.67 mV (1.218%).
+
+The maps are drawn by ``scripts/ir_map.py`` (``make figures``) from the per-pin voltages of the
+sign-off analyses, each pixel the worst pin inside it, from blue (no drop) to red (the level's
+worst). Current density is not judged by the sign-off command, and the kit states no limit.
