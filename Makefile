@@ -163,6 +163,8 @@ build/xcheck/files.f: design.json FORCE
 
 SLICE_SIGNOFF := build/signoff/pac_slice
 TOP_SIGNOFF := build/signoff/pac_top
+# The top's drop analysis, from its full run or a later power and IR run (TOP_IR=build/signoff/pac_top_ir)
+TOP_IR ?= $(TOP_SIGNOFF)
 
 # SLVT share of each level's cells, from the final netlists
 check-slvt:
@@ -181,7 +183,7 @@ flat-timing:
 check-targets:
 	python3 scripts/check_targets.py --slice-netlist $(SLICE_SIGNOFF)/layout/final.v \
 		--top-netlist $(TOP_SIGNOFF)/layout/final.v --slice-report $(SLICE_SIGNOFF)/report.json \
-		--top-report $(TOP_SIGNOFF)/report.json --bumps $(TOP_RESULTS)/bump_sources.toml
+		--top-report $(TOP_IR)/report.json --bumps $(TOP_RESULTS)/bump_sources.toml
 
 # The own checks on their damaged inputs
 check-cases:
@@ -193,8 +195,6 @@ check-cases:
 # Figures of the documents, from the routed layouts and the sign-off runs' drop analyses
 # (0.63 V is the slow corner's supply, at which both analyses run)
 FIGURES = doc/figures
-# The top's drop analysis, from its full run or a later power and IR run (TOP_IR=build/signoff/pac_top_ir)
-TOP_IR ?= $(TOP_SIGNOFF)
 picture = QT_QPA_PLATFORM=offscreen PICTURE_ROUTED=1 PICTURE_WIDTH=$(3) PICTURE_DEF=$(1) \
 	PICTURE_LEFS="$(4)" PICTURE_FILE=$(CURDIR)/$(2) openroad -exit -no_init flow/scripts/save_picture.tcl > /dev/null
 

@@ -14,18 +14,18 @@ The slice owns M1 to M6, less the reserved M6 bands (28 of every 84 tracks, with
 5.376 um), which the top uses for its memory buses. The grid is drawn by
 ``flow/scripts/pdn_slice.tcl`` and trimmed by ``flow/scripts/slice_pdn_trim.tcl``.
 
-=========  ================================  ======================  ==============================
+=========  ================================  ======================  ==================================
 Layer      Shape                             Pitch                   Reason
-=========  ================================  ======================  ==============================
+=========  ================================  ======================  ==================================
 M1, M2     0.018 um rails on every row       0.54 um (two rows)      the cells' own supply pins
-M5         VDD and VSS pairs, 0.12 um wide,  2.688 um (half a band   most of the slice's drop is along
+M5         VDD and VSS pairs 0.12 um wide,   2.688 um (half a band   most of the slice's drop is along
            0.072 um apart                    period)                 the rails between M5 pairs, so
                                                                      the pairs stand close
-M6         VDD and VSS pairs, 0.288 um wide, 5.376 um (one band      centred in the gap between two
+M6         VDD and VSS pairs 0.288 um wide,  5.376 um (one band      centred in the gap between two
            0.096 um apart                    period)                 bands, so the pattern is its own
                                                                      mirror image about x and serves
                                                                      both slice rows of the top
-=========  ================================  ======================  ==============================
+=========  ================================  ======================  ==================================
 
 Vias join M1 to M2, M2 to M5 and M5 to M6 wherever the straps cross. The SRAMs have their supply
 pins on M4, and the M5 straps that cross them are joined to those pins by a macro grid. The M6
@@ -46,9 +46,9 @@ The top's grid is drawn by ``flow/scripts/top_pdn.tcl``. M7 to M9 serve the whol
 lower layers only the spine and the port-buffer strips along the north and south edges, where the
 top's own cells sit.
 
-=========  ================================  ======================  ==============================
+=========  ================================  ======================  ==================================
 Layer      Shape                             Pitch                   Reason
-=========  ================================  ======================  ==============================
+=========  ================================  ======================  ==================================
 M1, M2     0.018 um rails on every row       0.54 um                 the cells' supply pins
 M5         VDD and VSS pairs, 0.12 um wide   5.4 um                  as in the slice; cut back to
                                                                      the spine and the strips
@@ -59,7 +59,7 @@ M7         pairs 0.544 um wide, 5.4 um       10.8 um over the die    lands on ev
 M8, M9     four 1.6 um straps in a 13.0 um   50 um, under each bump  carry the bump current to M7;
            band, VDD and VSS alternating     row (M8) and column     a band fits under a 16 um pad
                                              (M9)
-=========  ================================  ======================  ==============================
+=========  ================================  ======================  ==================================
 
 The bumps stand at a 50 um pitch, VDD and VSS alternating in both directions, and each lands on a
 16 um pad over the M9 straps of its own net. The grid generator's default via arrays above M6 break

@@ -25,7 +25,7 @@ sdc = ["constraints/pac_top_shift.sdc"]
 [[macro]]
 name = "pac_slice"
 lef = "build/pac_slice/views/pac_slice.lef"
-gds = "build/pac_slice/views/pac_slice.gds"
+gds = "build/pac_slice/results/asap7/pac_slice/base/6_final.gds"
 lib = { slow = "build/pac_slice/views/pac_slice_slow.lib", typical = "build/pac_slice/views/pac_slice_typ.lib", fast = "build/pac_slice/views/pac_slice_fast.lib" }
 
 # The SRAMs inside the slices
