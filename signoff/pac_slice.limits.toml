@@ -32,3 +32,9 @@ ir_drop_pct = 0.4
 [power]
 corner = "SS"
 macro_mw = { fakeram_256x128 = 0.45 }
+
+# Outline at RTL freeze: 1:1.6 at 53% starting utilization (core 135.972 by 217.620 um,
+# die 30,354 um2), with a few rows of rounding.
+[[goal]]
+figure = "die_area_um2"
+max = 30400

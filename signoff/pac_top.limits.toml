@@ -84,3 +84,9 @@ max = 12
 [[goal]]
 figure = "bench_same_line_interval"
 max = 2.0
+
+# Outline at RTL freeze: two rows of four slices at their 53% outline, 10 um channels
+# (12 um allowed), the spine and the port-buffer strips (die 586.912 by 502.981 um).
+[[goal]]
+figure = "die_area_um2"
+max = 296000
