@@ -1,5 +1,7 @@
 # Clock tree set-up at the top
 
+source [file join [file dirname [info script]] top_row_snap.tcl]
+
 # The tree is routed on M4 to M7. The platform's clock wire value is about 2.7 times
 # the resistance of M5.
 set_wire_rc -clock -layer M5

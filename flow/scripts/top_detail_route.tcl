@@ -1,5 +1,7 @@
 # Timing repair on the routed top, from extracted wires
 
+source [file join [file dirname [info script]] top_row_snap.tcl]
+
 # Detailed routing lost up to 55 ps of setup on the completion columns' merge registers
 # against global routing (run 13), where the spine's wires detour round the slices' pins.
 # Ends that miss setup, or come under the hold margin, are repaired here on the routed

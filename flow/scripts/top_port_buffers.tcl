@@ -1,6 +1,8 @@
 # A buffer at every port but the clocks, placed beside its pin: in the port-buffer strip
 # for the memory links on the north and south edges, just inside the core on the west and
 # east edges. The stock port buffering placed the south strip's buffers in the spine.
+# Each is dont_touch, so that no repair stage can take one out (the routed repair of
+# run 13 removed the buffer of mem2_flush_ack).
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -84,6 +86,7 @@ foreach bterm [$block getBTerms] {
   }
   $buffer setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   incr count
 }
 global_connect
