@@ -42,6 +42,17 @@ set_input_delay {*}$outside -min 0 $spine_inputs
 set_output_delay {*}$outside -max 600 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
+# The request fields and the readback controls cross the whole spine from the west end, and
+# arrive at the far slices up to 607 ps after the slices' registers are clocked (run 14).
+# The completion handshake, drained and the readback data feed wide merges in the spine,
+# which need them from the slice within 200 to 260 ps. These pins take budgets from those
+# arrivals with a margin on both sides.
+set_input_delay {*}$outside -max 640 [get_ports {in_mark in_line in_word in_opcode in_size in_tag in_operand
+    in_bad release_held log_rd_valid log_rd_index log_rd_word}]
+set_output_delay {*}$outside -max 700 [get_ports in_ready]
+set_output_delay {*}$outside -max 790 [get_ports {out_valid drained}]
+set_output_delay {*}$outside -max 820 [get_ports {log_rd_done log_rd_data}]
+
 # Memory edge: fill and drain credit links
 set memory_inputs [get_ports {mem_rd_credit mem_fill_valid mem_fill_data mem_wr_credit}]
 set memory_outputs [get_ports {mem_rd_valid mem_rd_line mem_wr_valid mem_wr_line mem_wr_data mem_wr_last}]
