@@ -444,3 +444,22 @@ the following steps:
 #. Only then may ``rst_n`` be asserted or power be removed.
 
 The hold-up time that this needs is derived in the specification, section Power-fail hold-up.
+
+Scan
+====
+
+In test, ``rst_n`` and ``hresetn`` are held high and both clocks are driven by the tester. The chains
+(section Top ports) shift at each rising edge while ``scan_en`` is high, at 100 MHz (10 ns). While
+``scan_en`` is high the clock gates are open and the reset synchronizer is held inactive. A rising
+edge with ``scan_en`` low is a capture edge, at which every flip-flop takes its functional input.
+
+``scan_en`` must be stable for at least nine core periods (9 x 1.111 ns, 10.0 ns) before the capture
+edge, and must not change until the capture edge has passed. The same 10.0 ns applies from the rise
+of ``scan_en`` after the capture to the first shift edge, and to edges of ``hclk`` as well as ``clk``.
+The layout constraints time the paths from ``scan_en`` over nine core cycles on this rule, and
+sign-off, which holds ``scan_en`` constant in each mode, does not time them.
+
+At the 10 ns shift period a change made after one edge is less than 10 ns ahead of the next, so the
+tester holds the clocks low around each change. For example, ``scan_en`` falls at the falling edge
+after the last shift edge, the capture edge follows 15 ns later, and ``scan_en`` rises at the next
+falling edge, 15 ns before the first shift edge.
