@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Flat timing across the hierarchy: one OpenSTA session of scripts/flat_timing.tcl for each mode and corner."""
+"""Flat timing of the hand-off set: one OpenSTA session of scripts/flat_timing.tcl for each mode and corner."""
 
 import argparse
 import concurrent.futures
+import hashlib
 import os
 import re
 import subprocess
@@ -18,21 +19,46 @@ def modes(config):
         entries = tomllib.load(file).get("mode", [])
     if not entries:
         raise ValueError(f"{config} has no [[mode]]")
-    return [(entry["name"], entry["sdc"], entry.get("vars", {})) for entry in entries]
+    return [entry["name"] for entry in entries]
 
 
-def session(arguments, levels, mode, sdc, variables, corner):
+def checksums(handoff):
+    listed = {}
+    with open(os.path.join(handoff, "SHA256SUMS")) as file:
+        for line in file:
+            digest, name = line.rstrip("\n").split(None, 1)
+            listed[os.path.normpath(name)] = digest
+    return listed
+
+
+# Every file that the timer reads must be the one that ships, as its checksum names it.
+def shipped(handoff, listed, path, seen):
+    name = os.path.relpath(path, handoff)
+    if not os.path.isfile(path):
+        return f"{name} is missing from {handoff}"
+    if name not in listed:
+        return f"{name} is not in {handoff}/SHA256SUMS"
+    if path not in seen:
+        digest = hashlib.sha256()
+        with open(path, "rb") as file:
+            for block in iter(lambda: file.read(1 << 20), b""):
+                digest.update(block)
+        seen[path] = digest.hexdigest()
+    if seen[path] != listed[name]:
+        return f"{name} differs from its entry in {handoff}/SHA256SUMS"
+    return None
+
+
+def session(arguments, levels, mode, sdc, corner):
     folder = os.path.join(arguments.out, f"{mode}_{corner}")
     os.makedirs(folder, exist_ok=True)
     environment = dict(os.environ,
                        FLAT_TOP=arguments.top,
-                       FLAT_LEVELS=" ".join(f"{module} {os.path.abspath(path)}" for module, path in levels),
+                       FLAT_LEVELS=" ".join(f"{module} {netlist} {spef}" for module, netlist, spef in levels),
                        FLAT_CORNER=corner,
                        FLAT_MODE=mode,
                        FLAT_OUT=os.path.abspath(folder),
-                       FLAT_ROOT=os.getcwd(),
-                       FLAT_SDC=" ".join(sdc),
-                       FLAT_VARS=" ".join(f"{name} {value}" for name, value in variables.items()))
+                       FLAT_SDC=" ".join(sdc))
     log = os.path.join(folder, "sta.log")
     start = time.time()
     try:
@@ -53,30 +79,56 @@ def session(arguments, levels, mode, sdc, variables, corner):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--config", default="signoff/pac_top.toml", help="sign-off configuration with the [[mode]] entries")
-    parser.add_argument("--top", default="pac_top")
-    parser.add_argument("--level", action="append", metavar="MODULE=DIR", required=True,
-                        help="a level's sign-off output, with layout/final.v and parasitics/CORNER.spef")
+    parser.add_argument("--handoff", default="build/handoff", help="hand-off folder, as scripts/handoff.sh writes it")
+    parser.add_argument("--config", default="signoff/pac_top.toml", help="sign-off configuration, for its [[mode]] names")
+    parser.add_argument("--top", default="pac_top", help="the level whose SDC is read")
+    parser.add_argument("--level", action="append", default=[], metavar="MODULE", help="a hardened level inside the top")
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--modes", nargs="+", help="default: every mode of the configuration")
-    parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE", help="read FILE instead of the mode's SDC")
+    parser.add_argument("--add-sdc", action="append", default=[], metavar="MODE=FILE",
+                        help="read FILE after the mode's SDC")
     parser.add_argument("--out", default="build/checks/flat_timing")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for one session")
     arguments = parser.parse_args()
 
-    levels = [tuple(entry.split("=", 1)) for entry in arguments.level]
-    overrides = dict(entry.split("=", 1) for entry in arguments.sdc)
+    handoff = os.path.abspath(arguments.handoff)
+    added = {}
+    for entry in arguments.add_sdc:
+        mode, file = entry.split("=", 1)
+        added.setdefault(mode, []).append(os.path.abspath(file))
+
+    # Netlist, SPEF and SDC of each job, from the hand-off folder
+    jobs = []
+    problems = []
     try:
-        jobs = [(mode, [overrides[mode]] if mode in overrides else sdc, variables, corner)
-                for mode, sdc, variables in modes(arguments.config) for corner in arguments.corners
-                if not arguments.modes or mode in arguments.modes]
+        listed = checksums(handoff)
+        for mode in modes(arguments.config):
+            if arguments.modes and mode not in arguments.modes:
+                continue
+            for corner in arguments.corners:
+                levels = [(module, os.path.join(handoff, module, f"{module}.v"), os.path.join(handoff, module, f"{module}_{corner}.spef"))
+                          for module in [arguments.top] + arguments.level]
+                sdc = os.path.join(handoff, arguments.top, f"{arguments.top}_{mode}_{corner}.sdc")
+                jobs.append((levels, mode, [sdc] + added.get(mode, []), corner))
     except (OSError, ValueError, KeyError) as error:
-        print(f"FAIL flat: {error}")
+        problems.append(str(error))
+    seen = {}
+    for levels, _, sdc, _ in jobs:
+        for path in [file for _, netlist, spef in levels for file in (netlist, spef)] + sdc[:1]:
+            problem = shipped(handoff, listed, path, seen)
+            if problem and problem not in problems:
+                problems.append(problem)
+    if not jobs and not problems:
+        problems.append(f"no mode of {arguments.config} among {arguments.modes}")
+    if problems:
+        for problem in problems:
+            print(f"FAIL flat: {problem}")
+        print(f"flat timing {arguments.top}: not run")
         return 1
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        results = list(pool.map(lambda job: session(arguments, levels, *job), jobs))
+        results = list(pool.map(lambda job: session(arguments, *job), jobs))
 
     failures = 0
     for mode, corner, figures, problems, log in results:

@@ -1,11 +1,12 @@
 # Flat timing of a hardened hierarchy at one corner and mode, in OpenSTA
 
+source [file join [file dirname [file normalize [info script]]] kit_liberty.tcl]
+
 set top $::env(FLAT_TOP)
 set levels $::env(FLAT_LEVELS)
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set out $::env(FLAT_OUT)
-set root [expr {[info exists ::env(FLAT_ROOT)] ? $::env(FLAT_ROOT) : [pwd]}]
 set path_count 5
 set problems {}
 file mkdir $out
@@ -20,58 +21,32 @@ proc finish {} {
   exit [expr {[llength $::problems] > 0}]
 }
 
-if {![dict exists $levels $top]} {
-  problem "the levels ([dict keys $levels]) do not include the top, $top"
-  finish
-}
-dict for {module dir} $levels {
-  foreach file [list $dir/layout/final.v $dir/parasitics/$corner.spef] {
-    if {![file isfile $file]} { problem "$module has no [file tail $file] in $dir" }
+# Netlist and parasitics of each level, by module
+set netlists {}
+set parasitics {}
+foreach {module netlist spef} $levels {
+  dict set netlists $module $netlist
+  dict set parasitics $module $spef
+  foreach file [list $netlist $spef] {
+    if {![file isfile $file]} { problem "$module has no [file tail $file] in [file dirname $file]" }
   }
+}
+if {![dict exists $netlists $top]} { problem "the levels ([dict keys $netlists]) do not include the top, $top" }
+foreach file $::env(FLAT_SDC) {
+  if {![file isfile $file]} { problem "no SDC $file" }
 }
 if {[llength $problems]} { finish }
 
-# Cell libraries of the corner, every threshold voltage
+# Cell libraries of the corner
 suppress_msg 1212
-set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-file mkdir $out/liberty
-foreach vt {RVT LVT SLVT} {
-  foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-    set library [glob -nocomplain $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${stamp}.lib*]
-    if {[llength $library] != 1} {
-      problem "no single $group $vt library for $corner in $nldm"
-      finish
-    }
-    set library [lindex $library 0]
-
-    # With scan_en held at 1, the timer stops the clock at a clock gate whose enable it can't
-    # resolve, because of the condition on one falling CLK to GCLK arc. So the clock gates are
-    # read from a copy without that condition, as sign-off reads them.
-    if {$group eq "SEQ"} {
-      set file [open $library]
-      set text [read $file]
-      close $file
-      set count [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
-      if {!$count} {
-        problem "no conditional clock gate arc in $library"
-        finish
-      }
-      set library $out/liberty/[file tail $library]
-      set file [open $library w]
-      puts -nonewline $file $text
-      close $file
-    }
-    read_liberty $library
-  }
+if {[catch { read_kit_liberty $corner $out/liberty } message]} {
+  problem $message
+  finish
 }
-
-# The SRAM models have a typical view only, which stands for every corner.
-read_liberty $nldm/fakeram_256x128.lib
-read_liberty $nldm/fakeram_256x64.lib
 
 # Netlists of every level, linked from the top
 if {[catch {
-  dict for {module dir} $levels { read_verilog $dir/layout/final.v }
+  dict for {module netlist} $netlists { read_verilog $netlist }
   link_design $top
 } message]} {
   problem "netlists: $message"
@@ -94,7 +69,7 @@ puts "linked $top: [sta::network_leaf_instance_count] leaf instances, $physical 
 
 # Copies of the hardened levels, found by their module
 set copies {}
-foreach module [dict keys $levels] {
+foreach module [dict keys $netlists] {
   if {$module eq $top} continue
   set found [get_cells -hierarchical -quiet -filter "ref_name == $module" *]
   if {![llength $found]} { problem "no instance of $module in $top" }
@@ -104,8 +79,8 @@ puts "hardened copies: [join [lmap {instance module} $copies { string cat $insta
 
 # Parasitics of the top, then of each copy under its instance path
 if {[catch {
-  read_spef [dict get $levels $top]/parasitics/$corner.spef
-  foreach {instance module} $copies { read_spef -path $instance [dict get $levels $module]/parasitics/$corner.spef }
+  read_spef [dict get $parasitics $top]
+  foreach {instance module} $copies { read_spef -path $instance [dict get $parasitics $module] }
 } message]} {
   problem "parasitics: $message"
   finish
@@ -139,15 +114,9 @@ if {$partial} { problem "$partial drivers are annotated only in part" }
 # Timing without every view and parasitic would mean nothing.
 if {[llength $problems]} { finish }
 
-# Constraints of the mode, as sign-off reads them, once the clock tree is built
+# The top's stand-alone SDC of the mode and corner, as it ships
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
-set ::clock_tree_built 1
-foreach {name value} $::env(FLAT_VARS) {
-  set ::$name $value
-  set ::env($name) $value
-}
-cd $root
 foreach file $::env(FLAT_SDC) {
   if {[catch { source $file } message]} {
     problem "$file: $message"

@@ -1,11 +1,27 @@
 #!/bin/bash
 # Collects the hand-off views of both levels into one folder, with a checksum list.
-# Usage: scripts/handoff.sh OUT_DIR
+# Usage: scripts/handoff.sh OUT_DIR [SDC_WORK_DIR]
 set -euo pipefail
 
 out=$1
+work=${2:-build/checks/handoff_sdc}
+levels="pac_slice pac_top"
+corners="SS TT FF"
 rm -rf "$out"
 mkdir -p "$out"
+
+# Stand-alone SDCs, each timed against the source SDC as sign-off reads it. The levels run side
+# by side, two sessions each.
+pids=
+for level in $levels; do
+  mkdir -p "$work"
+  python3 scripts/handoff_sdc.py --config "signoff/$level.toml" --signoff "build/signoff/$level" \
+    --out "$work/$level" --corners $corners > "$work/$level.log" 2>&1 &
+  pids="$pids $!"
+done
+sdc_failed=0
+for pid in $pids; do wait "$pid" || sdc_failed=1; done
+cat "$work"/*.log | grep -E '^(PASS|FAIL) sdc|^stand-alone SDC' || true
 
 missing=0
 take() {
@@ -19,7 +35,7 @@ take() {
   cp "$from" "$out/$to"
 }
 
-for level in pac_slice pac_top; do
+for level in $levels; do
   results=build/$level/results/asap7/$level/base
   views=build/$level/views
   signoff=build/signoff/$level
@@ -29,16 +45,23 @@ for level in pac_slice pac_top; do
     take "$views/${level}_$corner.lib" "$level/${level}_$corner.lib"
   done
   take "$signoff/layout/final.v" "$level/$level.v"
-  for corner in SS TT FF; do
+  for corner in $corners; do
     take "$signoff/parasitics/$corner.spef" "$level/${level}_$corner.spef"
   done
   for mode in func shift; do
-    take "constraints/${level}_$mode.sdc" "$level/${level}_$mode.sdc"
+    for corner in $corners; do
+      take "$work/$level/${level}_${mode}_$corner.sdc" "$level/${level}_${mode}_$corner.sdc"
+    done
   done
 done
 
+if (( sdc_failed )); then
+  echo "handoff: FAIL, a stand-alone SDC does not time as its source does (see $work)" >&2
+fi
 if (( missing )); then
   echo "handoff: FAIL, views missing" >&2
+fi
+if (( missing || sdc_failed )); then
   exit 1
 fi
 (cd "$out" && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS)

@@ -1,29 +1,33 @@
 #!/bin/bash
-# Flat timing on damaged copies of the sign-off outputs: each copy must fail for its own reason.
-# usage: run_cases.sh SLICE_DIR [TOP_DIR] [-- options for the slice's runs of flat_timing.py]
+# Flat timing on damaged copies of the hand-off set: each copy must fail for its own reason.
+# usage: run_cases.sh HANDOFF_DIR
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-slice=$(cd "$1" && pwd)
-shift
-top=
-if [ $# -gt 0 ] && [ "$1" != -- ]; then
-  top=$(cd "$1" && pwd)
-  shift
+if [ ! -s "${1:-}/SHA256SUMS" ]; then
+  echo "flat timing cases: not run, no hand-off set with SHA256SUMS in '${1:-}' (make handoff)"
+  exit 1
 fi
-[ "${1:-}" = -- ] && shift
-work=$root/build/checks/flat_timing/cases
+handoff=$(cd "$1" && pwd)
+work=${CASES_DIR:-$root/build/checks/flat_timing/cases}
 rm -rf "$work"
 mkdir -p "$work"
 cd "$root"
 passed=0
 failed=0
 
-# A copy of a level's outputs, with links to the files that stay as they are
-level_copy() {
-  mkdir -p "$work/$1/layout" "$work/$1/parasitics"
-  ln -s "$2/layout/final.v" "$work/$1/layout/final.v"
-  for spef in "$2"/parasitics/*.spef; do ln -s "$spef" "$work/$1/parasitics/"; done
+# A copy of the hand-off set, with links to the files that stay as they are
+handoff_copy() {
+  for level in pac_slice pac_top; do
+    mkdir -p "$work/$1/$level"
+    for file in "$handoff/$level"/*; do ln -s "$file" "$work/$1/$level/"; done
+  done
+  cp "$handoff/SHA256SUMS" "$work/$1/"
+}
+
+# The checksum list of a copy after one of its files was replaced or removed
+checksum_again() {
+  (cd "$work/$1" && { grep -v "  \./$2\$" SHA256SUMS; [ -e "$2" ] && sha256sum "./$2"; } > SHA256SUMS.new; mv SHA256SUMS.new SHA256SUMS)
 }
 
 # case name, expected exit, line that must appear, then flat_timing.py's options
@@ -42,45 +46,51 @@ run() {
     echo "$output"
   fi
 }
+slice_alone="--config signoff/pac_slice.toml --top pac_slice"
 
 # The slice alone passes as it is.
-run slice 0 "^PASS flat:func/SS" --config signoff/pac_slice.toml --top pac_slice --level "pac_slice=$slice" "$@"
+run slice 0 "^PASS flat:func/SS" $slice_alone --handoff "$handoff"
 
 # An instance whose cell has no timing view
-level_copy unlinked "$slice"
-rm "$work/unlinked/layout/final.v"
-sed '0,/^ INVx1_ASAP7_75t_R /s//INVx1_ASAP7_75t_X /' "$slice/layout/final.v" > "$work/unlinked/layout/final.v"
-run unlinked 1 "connected instances have no timing view" --config signoff/pac_slice.toml --top pac_slice --level "pac_slice=$work/unlinked" "$@"
+handoff_copy unlinked
+rm "$work/unlinked/pac_slice/pac_slice.v"
+sed '0,/^ INVx1_ASAP7_75t_R /s//INVx1_ASAP7_75t_X /' "$handoff/pac_slice/pac_slice.v" > "$work/unlinked/pac_slice/pac_slice.v"
+checksum_again unlinked pac_slice/pac_slice.v
+run unlinked 1 "connected instances have no timing view" $slice_alone --handoff "$work/unlinked"
 
 # Parasitics that stop a tenth of the way before the end of the nets
-level_copy short_spef "$slice"
-rm "$work/short_spef/parasitics/SS.spef"
-nets=$(grep -c '^\*D_NET' "$slice/parasitics/SS.spef")
-awk -v keep=$((nets * 9 / 10)) '/^\*D_NET/ { count++ } count <= keep' "$slice/parasitics/SS.spef" > "$work/short_spef/parasitics/SS.spef"
-run short_spef 1 "drivers without parasitics, by level: pac_slice" --config signoff/pac_slice.toml --top pac_slice --level "pac_slice=$work/short_spef" "$@"
+handoff_copy short_spef
+spef=pac_slice/pac_slice_SS.spef
+rm "$work/short_spef/$spef"
+nets=$(grep -c '^\*D_NET' "$handoff/$spef")
+awk -v keep=$((nets * 9 / 10)) '/^\*D_NET/ { count++ } count <= keep' "$handoff/$spef" > "$work/short_spef/$spef"
+checksum_again short_spef $spef
+run short_spef 1 "drivers without parasitics, by level: pac_slice" $slice_alone --handoff "$work/short_spef"
 
 # No parasitics at all for the corner
-level_copy no_spef "$slice"
-rm "$work/no_spef/parasitics/SS.spef"
-run no_spef 1 "pac_slice has no SS.spef" --config signoff/pac_slice.toml --top pac_slice --level "pac_slice=$work/no_spef" "$@"
+handoff_copy no_spef
+rm "$work/no_spef/$spef"
+checksum_again no_spef $spef
+run no_spef 1 "pac_slice_SS.spef is missing" $slice_alone --handoff "$work/no_spef"
+
+# Parasitics changed after the checksums were taken, so not the ones that ship
+handoff_copy not_shipped
+rm "$work/not_shipped/$spef"
+{ cat "$handoff/$spef"; echo "// edited after the hand-off"; } > "$work/not_shipped/$spef"
+run not_shipped 1 "pac_slice_SS.spef differs from its entry" $slice_alone --handoff "$work/not_shipped"
 
 # A negative setup slack
-run tight_setup 1 "worst setup slack -" --config signoff/pac_slice.toml --top pac_slice --level "pac_slice=$slice" \
-  --sdc "func=$here/tight_setup.sdc"
+run tight_setup 1 "worst setup slack -" $slice_alone --handoff "$handoff" --add-sdc "func=$here/tight_setup.sdc"
 
 # One slice copy without its parasitics: u_slice3 is made an instance of a renamed copy of the
 # slice, for which no level is given, so its SPEF is never read.
-if [ -n "$top" ]; then
-  level_copy one_slice_spef "$top"
-  rm "$work/one_slice_spef/layout/final.v"
-  { sed 's/^\( *\)pac_slice u_slice3 /\1pac_slice_spare u_slice3 /' "$top/layout/final.v"
-    sed 's/^module pac_slice\([ (]\)/module pac_slice_spare\1/' "$slice/layout/final.v"; } > "$work/one_slice_spef/layout/final.v"
-  run one_slice_spef 1 "drivers without parasitics, by level: u_slice3 [0-9]* (first:" \
-    --config signoff/pac_top.toml --level "pac_top=$work/one_slice_spef" --level "pac_slice=$slice"
-else
-  failed=$((failed + 1))
-  echo "not run: one_slice_spef, for want of the top's sign-off outputs"
-fi
+handoff_copy one_slice_spef
+rm "$work/one_slice_spef/pac_top/pac_top.v"
+{ sed 's/^\( *\)pac_slice u_slice3 /\1pac_slice_spare u_slice3 /' "$handoff/pac_top/pac_top.v"
+  sed 's/^module pac_slice\([ (]\)/module pac_slice_spare\1/' "$handoff/pac_slice/pac_slice.v"; } > "$work/one_slice_spef/pac_top/pac_top.v"
+checksum_again one_slice_spef pac_top/pac_top.v
+run one_slice_spef 1 "drivers without parasitics, by level: u_slice3 [0-9]* (first:" \
+  --config signoff/pac_top.toml --top pac_top --level pac_slice --handoff "$work/one_slice_spef"
 
 echo "flat timing cases: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -1,3 +1,2 @@
-# The slice's functional constraints with 300 ps more setup uncertainty, which no path of the slice meets
-source constraints/pac_slice_func.sdc
+# Read after the slice's functional constraints: 300 ps more setup uncertainty, which no path of the slice meets
 set_clock_uncertainty -setup 335 [get_clocks clk]
