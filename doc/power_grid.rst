@@ -78,16 +78,16 @@ Power and drop
 
 The analysis uses the workload run's activity at the slow corner. Each 256x128 SRAM is charged
 3.0 mW and each 256x64 SRAM at least 1.8 mW (the models' own 2.55 mW plus 0.45 mW where needed),
-which is the rate that the requirements state. Every figure that rests on the SRAM models is an
-estimate.
+which is the rate that the requirements state. The SRAM models have a typical view only, so every
+drop figure below rests on them and is an estimate, marked (est.).
 
 ====================================  ============  ============  ============  ==========================
-Level                                 Power         VDD drop      VSS drop      Share of the budget
+Level                                 Power (est.)  VDD (est.)    VSS (est.)    Share of the budget
 ====================================  ============  ============  ============  ==========================
 Slice (each of eight)                 23.71 mW      0.181%        0.152%        0.4%
 Top, eight slices included            200.84 mW     1.150%        1.218%        2.0%
-Both levels, workload power           --            1.33%         1.37%         2.4%
-Both levels, 1.25 times that          --            1.66%         1.71%         3% (the requirement)
+Both levels, workload power           --            1.330%        1.370%        2.4%
+Both levels, 1.25 times that          --            1.663%        1.713%        3% (the requirement)
 ====================================  ============  ============  ============  ==========================
 
 The slice's figures come from its full sign-off run of the routed run 11c, fed over its 48 M6 pin
@@ -103,24 +103,83 @@ enters from the M7 straps between two bump columns.
 .. figure:: figures/pac_slice_ir_vdd.png
    :width: 240
 
-   Slice, VDD: worst 1.14 mV (0.181%) in red, black where no pin lies (the six SRAMs).
+   Slice, VDD (est.): worst 1.14 mV (0.181%) in red, black where no pin lies (the six SRAMs).
 
 .. figure:: figures/pac_slice_ir_vss.png
    :width: 240
 
-   Slice, VSS: worst 0.96 mV (0.152%).
+   Slice, VSS (est.): worst 0.96 mV (0.152%).
 
 .. figure:: figures/pac_top_ir_vdd.png
    :width: 300
 
-   Top, VDD: worst 7.24 mV (1.150%). The spine's cells show as the band across the middle and the
-   port-buffer strips as the lines along the edges; each slice is a row of its supply pins.
+   Top, VDD (est.): worst 7.24 mV (1.150%). The spine's cells show as the band across the middle
+   and the port-buffer strips as the lines along the edges. Each slice shows as a single point,
+   because the analysis gives one voltage per slice.
 
 .. figure:: figures/pac_top_ir_vss.png
    :width: 300
 
-   Top, VSS: worst 7.67 mV (1.218%).
+   Top, VSS (est.): worst 7.67 mV (1.218%).
 
 The maps are drawn by ``scripts/ir_map.py`` (``make figures``) from the per-pin voltages of the
 sign-off analyses, each pixel the worst pin inside it, from blue (no drop) to red (the level's
 worst). Current density is not judged by the sign-off command, and the kit states no limit.
+
+Whole die
+---------
+
+The drops of the two levels add, so what a cell in a slice sees is the top's drop at that slice's
+supply pins plus the slice's own drop from its pins to the cell. ``scripts/die_ir_map.py`` draws
+that sum over the whole die for each rail. It reads the same two analyses as the table above: the
+slice's full sign-off run of run 11c, and the top's power and IR run of run 13c made after it, in
+which every slice draws the 23.71 mW of its own run.
+
+The top's analysis holds each slice as one node per net, which it reports at the mean of the
+centres of the slice's 48 pin shapes on that net. The node takes the whole slice's current from
+those M6 shapes, and the analysis gives no voltage for a single pin. We take that node's drop as
+the top's drop at every pin of the slice. The current flows from the pins into the node, so its
+drop is at least that of the pins that feed it, and the sum errs on the high side. The slice's own
+map was made with its pins held at the supply. It is turned by the instance's orientation (N in
+the north row, FS in the south row), moved to the instance's place, and raised by the node's drop.
+The spine and the port-buffer strips keep the top's own figures.
+
+=====  ================  ========  ==============  ===========  ================  ================
+Rail   Worst point (um)  Where     Top at the      Slice's      Total (est.)      1.25 times the
+                                   pins (est.)     own (est.)                     power (est.)
+=====  ================  ========  ==============  ===========  ================  ================
+VDD    (263.5, 336.4)    u_slice1  7.24 mV         1.14 mV      8.38 mV, 1.330%   10.48 mV, 1.663%
+VSS    (518.6, 156.6)    u_slice7  7.67 mV         0.96 mV      8.63 mV, 1.370%   10.79 mV, 1.713%
+=====  ================  ========  ==============  ===========  ================  ================
+
+The percentages are of the 0.63 V supply at the slow corner, at which both analyses run. Both
+worst points are clock leaf buffers of the slice (``clkbuf_leaf_23_clk`` for VDD and
+``clkbuf_leaf_16_clk`` for VSS), in the slice whose node has the most drop on that net. The worst
+points lie in different slices because the VDD and VSS bumps alternate, so a slice that sits well
+for one net can sit poorly for the other: the worst totals per slice run from 5.50 to 8.38 mV on
+VDD and from 4.69 to 8.63 mV on VSS. The top's own cells reach 6.74 mV on VDD and 6.89 mV on VSS,
+both in the spine at its west end.
+
+Static drop is linear in the current, so at 1.25 times the workload's power every drop is 1.25
+times as large, and the worst rail reads 1.713% against the requirement's 3%. The targets check
+adds the two levels' worst figures without regard to rail or place (1.75%), which bounds these
+figures from above.
+
+.. figure:: figures/pac_die_ir_vdd.png
+   :width: 400
+
+   Whole die, VDD (est.): worst 8.38 mV (1.330%) in ``u_slice1``, under the white cross. The slices
+   are outlined in grey, and black is where no pin lies (the SRAMs and the channels).
+
+.. figure:: figures/pac_die_ir_vss.png
+   :width: 400
+
+   Whole die, VSS (est.): worst 8.63 mV (1.370%) in ``u_slice7``.
+
+Each pixel is the worst point inside it, from blue (no drop) to red (the rail's worst), with north
+up. The figures of every slice and of the top's own cells, at the workload's power and at 1.25
+times it, are written to ``figures/pac_die_ir.csv`` beside the maps. The script fails on a missing
+or unreadable input, on analyses at another supply, and on a top run that counts the slices at
+other than the slice run's power. The last case is the top's full run, whose analyses counted the
+slices without power, so ``make figures`` must be given the later run
+(``make figures TOP_IR=build/signoff/pac_top_ir``).
