@@ -9,9 +9,10 @@ include model/Makefile.inc
 SLICE_RESULTS := $(call flow_results,pac_slice)
 TOP_RESULTS := $(call flow_results,pac_top)
 SLICE_VIEWS := build/pac_slice/views
+HANDOFF := build/handoff
 SIGNOFF ?= signoff
 
-.PHONY: all ci signoff handoff figures check-slvt check-sram-power flat-timing check-targets check-cases bench place place-pac_slice place-pac_top check-floorplan check-top-floorplan \
+.PHONY: all ci ci-layout signoff handoff figures check-slvt check-sram-power flat-timing check-budgets check-targets check-cases bench place place-pac_slice place-pac_top check-floorplan check-top-floorplan \
 	route-pac_slice views-pac_slice route-pac_top views-pac_top check-m6-bands check-sram-clocks \
 	equiv-placed early xcheck clean FORCE
 
@@ -26,6 +27,7 @@ SCAN_NETLIST_pac_slice ?= $(SCAN_DIR)/pac_slice/final.v
 SCAN_NETLIST_pac_top ?= $(SCAN_DIR)/pac_top/final.v $(SCAN_NETLIST_pac_slice)
 SCAN_PORTS_pac_slice = --clock clk --reset rst_n
 SCAN_PORTS_pac_top = --clock clk --clock hclk --reset rst_n --reset hresetn
+SCAN_PLUSARGS ?=
 
 $(SCAN_DIR)/pac_slice/final.v: $(SLICE_RESULTS)/6_final.gds
 	mkdir -p $(@D)
@@ -40,8 +42,8 @@ $(SCAN_DIR)/pac_top/final.v: $(TOP_RESULTS)/6_final.gds $(SLICE_VIEWS)/pac_slice
 # $(call scan_shift,LEVEL): trace the chains, then shift through them
 define scan_shift
 	python3 scripts/scan_shift.py --top $(1) --out $(SCAN_DIR)/$(1) $(SCAN_PORTS_$(1)) $(SCAN_NETLIST_$(1))
-	$(call scan_simulate,$(SCAN_DIR)/$(1)/files.f) > $(SCAN_DIR)/$(1)/sim.log 2>&1; status=$$?; \
-		grep '^chain\|^SCAN SHIFT' $(SCAN_DIR)/$(1)/sim.log || tail -20 $(SCAN_DIR)/$(1)/sim.log; \
+	$(call scan_simulate,$(SCAN_DIR)/$(1)/files.f $(SCAN_PLUSARGS)) > $(SCAN_DIR)/$(1)/sim.log 2>&1; status=$$?; \
+		grep '^chain\|^scan_en\|^SCAN SHIFT' $(SCAN_DIR)/$(1)/sim.log || tail -20 $(SCAN_DIR)/$(1)/sim.log; \
 		grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/$(1)/sim.log && [ $$status -eq 0 ]
 endef
 
@@ -147,10 +149,18 @@ early: $(SLICE_RESULTS)/3_3_place_gp.def $(SYNTH_DIR)/pac_top/synth.v
 	$(SIGNOFF) run signoff/pac_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.def
 	$(SIGNOFF) run signoff/pac_top.toml --early $(SYNTH_DIR)/pac_top/synth.v
 
-# Testbench, its mutation check and, from RTL freeze on, code coverage, at both levels
+# Testbench, its mutation check and, from RTL freeze on, code coverage, at both levels.
+# The two levels run side by side, each on a fixed share of the cores.
+BENCH_CORES ?= 6
+BENCH_CHECKS = lock,design,bench,mutants,coverage
+
 bench:
-	$(SIGNOFF) run signoff/pac_slice.toml --only lock,design,bench,mutants,coverage
-	$(SIGNOFF) run signoff/pac_top.toml --only lock,design,bench,mutants,coverage
+	mkdir -p build
+	$(SIGNOFF) run -j $(BENCH_CORES) signoff/pac_slice.toml --only $(BENCH_CHECKS) > build/bench_pac_slice.log 2>&1 & slice=$$!; \
+	$(SIGNOFF) run -j $(BENCH_CORES) signoff/pac_top.toml --only $(BENCH_CHECKS) > build/bench_pac_top.log 2>&1; top=$$?; \
+	wait $$slice; slice=$$?; \
+	tail -n 25 build/bench_pac_slice.log build/bench_pac_top.log; \
+	[ $$slice -eq 0 ] && [ $$top -eq 0 ]
 
 # Four-state check that no control output is unknown after reset
 xcheck: build/xcheck/files.f
@@ -174,10 +184,18 @@ check-slvt:
 check-sram-power:
 	python3 scripts/check_sram_power.py --table $(SLICE_SIGNOFF)/power/instances.tsv --limits signoff/pac_slice.limits.toml
 
-# Flat timing of the top with its eight slices, every mode at SS and FF (about 10 GB per session)
-flat-timing:
-	python3 scripts/flat_timing.py --config signoff/pac_top.toml --level pac_top=$(TOP_SIGNOFF) \
-		--level pac_slice=$(SLICE_SIGNOFF) --out build/checks/flat_timing/pac_top --jobs 2
+# Flat timing of the top with its eight slices, every mode at SS and FF (about 10 GB per session),
+# on the netlists, parasitics and top SDCs of the hand-off set
+flat-timing: $(HANDOFF)/SHA256SUMS
+	python3 scripts/flat_timing.py --handoff $(HANDOFF) --config signoff/pac_top.toml --top pac_top \
+		--level pac_slice --out build/checks/flat_timing/pac_top --jobs 2
+
+# Each level holds its own share of the spine-edge budgets: the top's arrivals at the slices'
+# pins against the slice's input budgets, and the slice's promised outputs against the top's needs
+check-budgets:
+	python3 scripts/check_budgets.py --slice-netlist $(SLICE_SIGNOFF)/layout/final.v \
+		--slice-spef $(SLICE_SIGNOFF)/parasitics/SS.spef --top-netlist $(TOP_SIGNOFF)/layout/final.v \
+		--top-spef $(TOP_SIGNOFF)/parasitics/SS.spef --slice-view $(SLICE_VIEWS)/pac_slice_slow.lib
 
 # Targets that neither sign-off nor the checks above measure
 check-targets:
@@ -190,7 +208,10 @@ check-cases:
 	tests/cases/slvt/run_cases.sh
 	tests/cases/sram_power/run_cases.sh
 	tests/cases/targets/run_cases.sh
-	tests/cases/flat_timing/run_cases.sh $(SLICE_SIGNOFF) $(TOP_SIGNOFF)
+	tests/cases/die_ir/run_cases.sh
+	tests/cases/flat_timing/run_cases.sh $(HANDOFF)
+	tests/cases/handoff_sdc/run_cases.sh $(HANDOFF) $(SLICE_SIGNOFF)
+	tests/cases/budgets/run_cases.sh $(SLICE_SIGNOFF) $(TOP_SIGNOFF) $(SLICE_VIEWS)/pac_slice_slow.lib
 
 # Figures of the documents, from the routed layouts and the sign-off runs' drop analyses
 # (0.63 V is the slow corner's supply, at which both analyses run)
@@ -205,28 +226,41 @@ figures:
 	python3 scripts/ir_map.py $(SLICE_SIGNOFF)/ir/VSS.voltage.csv 0.63 $(FIGURES)/pac_slice_ir_vss.png --ground --width 240
 	python3 scripts/ir_map.py $(TOP_IR)/ir/VDD.voltage.csv 0.63 $(FIGURES)/pac_top_ir_vdd.png --width 300
 	python3 scripts/ir_map.py $(TOP_IR)/ir/VSS.voltage.csv 0.63 $(FIGURES)/pac_top_ir_vss.png --ground --width 300
+	python3 -B scripts/die_ir_map.py $(SLICE_SIGNOFF) $(TOP_IR) 0.63 $(FIGURES)/pac_die_ir --width 600
 
 # Sign-off of both levels from a clean checkout, then the project's own checks and the
 # hand-off views. The slice goes first, because the top's levels check reads its run. Every
 # step runs, and the target fails at the end if any of them did.
 OWN_CHECKS = check-floorplan check-m6-bands check-top-floorplan check-sram-clocks \
-	scan-sim-pac_slice scan-sim-pac_top check-slvt check-sram-power flat-timing check-targets
+	scan-sim-pac_slice scan-sim-pac_top check-slvt check-sram-power flat-timing check-budgets check-targets
+
+SIGNOFF_CORES ?= 14
 
 signoff: views-pac_slice views-pac_top
 	status=0; \
-	$(SIGNOFF) run signoff/pac_slice.toml || status=1; \
-	$(SIGNOFF) run signoff/pac_top.toml || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; done; \
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) --record signoff/pac_slice.toml || status=1; \
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) --record signoff/pac_top.toml || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; done; \
 	exit $$status
 
-# GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode of both levels,
-# from the routed layouts and their sign-off runs
-handoff:
-	scripts/handoff.sh build/handoff
+$(HANDOFF)/SHA256SUMS:
+	$(MAKE) --no-print-directory handoff
 
-# What CI runs on every landing
-ci: bench place-pac_slice check-floorplan check-sram-clocks equiv-placed early xcheck
+# GDS, LEF, Liberty per corner, netlist, SPEF per corner and a stand-alone SDC per mode and
+# corner of both levels, from the routed layouts and their sign-off runs
+handoff:
+	scripts/handoff.sh $(HANDOFF) build/checks/handoff_sdc
+
+# What CI runs on every landing: the bench of both levels beside the slice's placement
+# and the checks that follow it, which run in order
+CI_LAYOUT = place-pac_slice check-floorplan check-sram-clocks equiv-placed early xcheck
+
+ci:
+	$(MAKE) --no-print-directory -j2 bench ci-layout
+
+ci-layout:
+	$(MAKE) --no-print-directory -j1 $(CI_LAYOUT)
 
 clean:
 	rm -rf build/*
