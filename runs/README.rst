@@ -24,6 +24,11 @@ Run  Level  Stage reached                WNS (ps)  TNS (ps)  Hold (ps)   Overflo
 12   top    GDS (port buffers)           +57.1     0         +9.9 (FF)   3 tracks   0 (router)  25,712 cells, die 587x503 um
 11c  slice  GDS (60 ps memory hold)      +52.2     0         +9.7 (FF)   5 tracks   0 (router)  43,020 cells, 55.28%
 13c  top    GDS (routed repair)          +7.7      0         +18.4 (FF)  2 tracks   0 (router)  30,901 cells, die 587x503 um
+14a  top    GDS (row snap, slice 11c)    +53.6     0         +11.3 (FF)  2 tracks   0 (router)  26,809 cells, die 587x503 um
+14b  slice  GDS (spine budgets)          +42.4     0         +0.8 (FF)   9 tracks   0 (router)  43,100 cells, 55.39%
+14b  top    GDS (row snap, slice 14b)    +17.5     0         +13.2 (FF)  5 tracks   0 (router)  29,115 cells, die 587x503 um
+14c  top    global route (density 0.35)  -25.8     -2,250    +18.6 (FF)  1 track    not run     stopped at the gate
+14d  top    global route (slice hold 5)  -22.8     -1,601    +16.1 (FF)  7 tracks   not run     stopped at the gate
 ===  =====  ===========================  ========  ========  ==========  =========  ==========  =============================
 
 Each decision is recorded beside this table (``rNN_*.rst``).
