@@ -61,7 +61,13 @@ request fields, ``release_held``, ``log_rd_*`` (in)    640 ps    606.7 ps   33 a
 ``out_data`` (out)                                     600 ps    229 ps     97 and 247 ps
 =====================================================  ========  =========  ========================
 
-Both levels were routed again under these budgets (14b). The completion columns into the west-edge
+Both levels were routed again under these budgets (14b). On 14b the check fails one pin group:
+``in_operand`` reaches ``u_slice6`` 681.4 ps after the slice's reference, 41.4 ps over its budget,
+while the other 19 groups hold with 37 ps or more (``log_rd_done`` 37.0, ``log_rd_word`` 42.0,
+``drained`` 53.9 ps). The top's flow times the slices by their views, where the internal paths
+from ``in_operand`` have room, so nothing in the top's repair holds the request bus to the budget,
+and its arrival moved by 75 ps between 14a and 14b. A flow-only delay limit from the port register
+to the slices' request pins, or budget views of the slice, would hold it; neither is done. The completion columns into the west-edge
 output register are inside the top and are timed by its own sign-off.
 
 Inserted cells
