@@ -5,18 +5,18 @@ pac_slice,bench_req_stall_cycles,0
 pac_slice,bench_same_line_interval,2
 pac_slice,bench_workload_end_ns,2740.3
 pac_slice,bench_workload_start_ns,519.4
-pac_slice,cell_area_um2,8526.41
+pac_slice,cell_area_um2,8559.54
 pac_slice,core_area_um2,29590.2
 pac_slice,die_area_um2,30353.7
 pac_slice,excepted_endpoints,0
 pac_slice,exceptions,2
-pac_slice,hold_slack_ns,0.009316
+pac_slice,hold_slack_ns,0.00135
 pac_slice,period_ns,1.111
-pac_slice,power_mw,23.7106
-pac_slice,setup_slack_ns,0.055429
-pac_slice,synth_cells,34578
+pac_slice,power_mw,23.7536
+pac_slice,setup_slack_ns,0.043762
+pac_slice,synth_cells,34507
 pac_slice,timed_endpoints,63998
-pac_slice,wire_length_um,462235
+pac_slice,wire_length_um,460614
 pac_top,bench_flush_stall_cycles,0
 pac_top,bench_hit_latency,10
 pac_top,bench_req_stall_cycles,0
