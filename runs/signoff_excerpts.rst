@@ -141,7 +141,7 @@ Slice, run 11c, full run (``signoff run signoff/pac_slice.toml --record``)
     SIGNOFF PASS pac_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 Top, run 13c, full run (``signoff run signoff/pac_top.toml --record``)
----------------------------------------------------------------------
+----------------------------------------------------------------------
 
 The top's run started while the slice's was still going, so its power and IR checks counted the
 slices with their Liberty views alone (no power), and its levels check looked for a slice run on
