@@ -49,6 +49,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/../scripts/top_post_cts.tcl
 export TOP_SDC_FILE = $(abspath $(dir $(DESIGN_CONFIG))../../constraints/pac_top_func.sdc)
 
+# The slices' spine-edge input budgets, which the repair after the tree holds (top_budgets.tcl),
+# with 10 ps in hand for the moves of clock and slew from the tree to the routed database
+export SLICE_BUDGETS     ?= $(DESIGN_DIR)/../../build/pac_slice/views/pac_slice_budgets.txt
+export TOP_BUDGET_MARGIN  = 10
+
 # Timing repair. Flat timing reads hold inside a slice a few picoseconds worse than
 # the slice alone, and the top's paths into the slices rest on their views, so the
 # top keeps twice the slice's hold margin.
@@ -63,9 +68,10 @@ export PRE_GLOBAL_ROUTE_TCL  = $(DESIGN_DIR)/../scripts/top_row_snap.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../scripts/slice_global_route.tcl
 # The slice's gate to detailed routing serves here too. A few gcell edges in the spine stay
 # one track over the adjusted capacity after every incremental pass, each with free tracks
-# by the router's own count (run 14); up to six such tracks go on, and detailed routing must
+# by the router's own count (runs 14 and 15: 5, then 9 once the request bus is repaired to the
+# slices' budgets); up to ten such tracks go on, as in the slice, and detailed routing must
 # then end with no violation.
-export SLICE_OVERFLOW_LIMIT  = 6
+export SLICE_OVERFLOW_LIMIT  = 10
 export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/../scripts/top_detail_route.tcl
 
 # Final report and GDS, with the slices' layout merged

@@ -6,6 +6,9 @@ read_sdc $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The slices' input budgets, for this stage's and the later stages' repair
+source [file join [file dirname [info script]] top_budgets.tcl]
+
 # Clock arrival at each slice's pin, and where its own tree then lands
 foreach corner {slow fast} {
   foreach inst [find_macros] {
