@@ -29,6 +29,8 @@ Run  Level  Stage reached                WNS (ps)  TNS (ps)  Hold (ps)   Overflo
 14b  top    GDS (row snap, slice 14b)    +17.5     0         +13.2 (FF)  5 tracks   0 (router)  29,115 cells, die 587x503 um
 14c  top    global route (density 0.35)  -25.8     -2,250    +18.6 (FF)  1 track    not run     stopped at the gate
 14d  top    global route (slice hold 5)  -22.8     -1,601    +16.1 (FF)  7 tracks   not run     stopped at the gate
+15a  top    global route (budgets held)  -11.7     -131      +18.2 (FF)  9 tracks   not run     stopped at the gate (limit 6)
+15a  top    GDS (gate at 10 tracks)      +16.8     0         +15.4 (FF)  9 tracks   0 (router)  28,909 cells, die 587x503 um
 ===  =====  ===========================  ========  ========  ==========  =========  ==========  =============================
 
 Each decision is recorded beside this table (``rNN_*.rst``).
