@@ -23,16 +23,16 @@ pac_top,bench_req_stall_cycles,0
 pac_top,bench_same_line_interval,2
 pac_top,bench_workload_end_ns,2740.3
 pac_top,bench_workload_start_ns,519.4
-pac_top,cell_area_um2,3568.54
+pac_top,cell_area_um2,3409.18
 pac_top,core_area_um2,290356
 pac_top,die_area_um2,295206
 pac_top,excepted_endpoints,404
 pac_top,exceptions,14
-pac_top,hold_slack_ns,0.018032
+pac_top,hold_slack_ns,0.014124
 pac_top,max_delays_ns,1.111
 pac_top,period_ns,1.111
-pac_top,power_mw,200.845
-pac_top,setup_slack_ns,0.019167
+pac_top,power_mw,200.942
+pac_top,setup_slack_ns,0.02316
 pac_top,synth_cells,10832
 pac_top,timed_endpoints,26549
-pac_top,wire_length_um,641812
+pac_top,wire_length_um,596979
