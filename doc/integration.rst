@@ -86,8 +86,8 @@ The current is that power over 0.63 V, and each net has 60 bumps.
 ====================================  ===========  ====================  ==================================
 Level                                 Workload     1.25 times workload   Run
 ====================================  ===========  ====================  ==================================
-Slice, each                           23.71 mW     29.64 mW              sign-off of run 11c
-Whole block, eight slices included    200.84 mW    251.05 mW             power and IR run of run 13c
+Slice, each                           23.75 mW     29.69 mW              sign-off of run 15b
+Whole block, eight slices included    200.94 mW    251.18 mW             sign-off of run 15b
 Whole block, current                  319 mA       399 mA                derived, about 6.6 mA per bump at
                                                                          1.25 times the workload
 ====================================  ===========  ====================  ==================================
@@ -104,13 +104,14 @@ the board. Their drop must come from the chip's own budget.
 =====================================  ============  ============  ============================
 Figure                                 VDD           VSS           Run
 =====================================  ============  ============  ============================
-Slice, workload (budget 0.4%)          0.181%        0.152%        sign-off of run 11c
-Top, workload (budget 2.0%)            1.150%        1.218%        power and IR run of run 13c
-Both levels, 1.25 times workload       1.663%        1.713%        the two runs above, added
-Worst of each level added, 1.25 times  1.75%         1.75%         ``make check-targets``
+Slice, workload (budget 0.4%)          0.154%        0.159%        sign-off of run 15b
+Top, workload (budget 2.0%)            1.152%        1.220%        sign-off of run 15b
+Both levels, workload, at one point    1.306%        1.379%        whole-die map of run 15b
+Both levels, 1.25 times workload       1.632%        1.724%        whole-die map of run 15b
+Worst of each level added, 1.25 times  1.72%         1.72%         ``make check-targets``
 =====================================  ============  ============  ============================
 
-The block uses at most 1.75% of the 3% today, which leaves 1.25% (7.9 mV) unused. That margin is
+The block uses at most 1.72% of the 3% today, which leaves 1.28% (8.0 mV) unused. That margin is
 measured, not budgeted, and it rests on SRAM power estimates (section Estimates), so the chip should
 not count on it. The document Power grid gives both grids and the IR maps.
 
@@ -133,16 +134,16 @@ both        as above, in mode ``shift``  10 ns     every scan chain of its domai
 The top's tree on ``clk`` treats each slice as a sink with the insertion delay of the slice's own
 tree. The clock ports have no port buffer. Every port budget below counts from the mean clock
 arrival at the block's registers, not from the clock pin, so the chip's clock tree should treat each
-clock pin as having that insertion delay. The sign-off run of run 13c measured it as follows.
+clock pin as having that insertion delay. The sign-off run of run 15b measured it as follows.
 
 ==========  ========  ========  ========
 Clock       SS        TT        FF
 ==========  ========  ========  ========
-``clk``     0.536 ns  0.421 ns  0.355 ns
-``hclk``    0.166 ns  0.125 ns  0.103 ns
+``clk``     0.490 ns  0.375 ns  0.309 ns
+``hclk``    0.161 ns  0.124 ns  0.103 ns
 ==========  ========  ========  ========
 
-The same run measured 27.5 ps of clock skew, and 21.0 ps of skew among the port registers.
+The same run measured 55.0 ps of clock skew, and 28.7 ps of skew among the port registers.
 
 Resets
 ------
@@ -253,7 +254,7 @@ The block has 35 scan chains, which run in mode ``shift`` with both clocks at 10
 *k* is chain *k* of slice *i*. No chain crosses a clock domain.
 
 ===========  ======  ======================  =========================================
-Chains       Clock   Flip-flops (run 13c)    Inverting from ``scan_in`` to ``scan_out``
+Chains       Clock   Flip-flops (run 15b)    Inverting from ``scan_in`` to ``scan_out``
 ===========  ======  ======================  =========================================
 0 to 31      clk     3,798 or 3,799 each     4\ *i* + 1 to 4\ *i* + 3 invert, 4\ *i* does not
 32, 33       clk     1,407 and 1,408         32 inverts, 33 does not
@@ -261,7 +262,8 @@ Chains       Clock   Flip-flops (run 13c)    Inverting from ``scan_in`` to ``sca
 ===========  ======  ======================  =========================================
 
 A full load takes 3,799 shift cycles, 38 us at 100 MHz. The scan shift simulation of the routed
-top of run 13c (``make scan-sim-pac_top``) shifted 7,854 cycles through all 35 chains and passed.
+top of run 15b (``make scan-sim-pac_top``) shifted twice 7,854 cycles through all 35 chains, around
+one capture, and passed.
 
 ``scan_en`` high shifts, and a rising edge with ``scan_en`` low captures. ``rst_n`` and ``hresetn``
 are held high in test. While ``scan_en`` is high the clock gates are open and the reset
@@ -276,7 +278,7 @@ Each slice leaves a third of its M6 tracks to the top, in horizontal bands of 28
 that repeat every 5.376 um. One band is centred on the slice's middle, so the pattern is its own
 mirror image and stays on the top's M6 track grid in both orientations. Neither slice signals nor
 slice straps use the bands, and the slice's abstract leaves them open. In the routed slice of run
-11c, ``make check-m6-bands`` found the 28 of 84 tracks empty.
+15b, ``make check-m6-bands`` found the 28 of 84 tracks empty.
 
 The bands were planned for memory-side buses to controllers beyond the slices. Because every
 controller sits at its own slice, the memory links do not cross a slice. The top's wires over the
@@ -285,8 +287,10 @@ sequencer in the spine, and the spine nets that the repair stages buffered throu
 port-buffer strips. A count over the routed top's DEF of run 13c found 235 such nets crossing the
 slice outlines on M7 (about 52 mm of wire). Of these, 21 are segments of the flush handshakes and
 166 carry the slices' completion data. M6 inside the outlines carries only their short pieces where
-they change layer, about 230 um in all. The chip routes nothing over the block, since the top's
-abstract blocks M1 to M9.
+they change layer, about 230 um in all. Since run 14 the top's cells that were off the rows go to
+the nearest row band in the spine instead of the strip beyond a slice, which removes the cause of
+the completion-data crossings; the count was not repeated on the later layouts. The chip routes
+nothing over the block, since the top's abstract blocks M1 to M9.
 
 Estimates
 =========
@@ -297,7 +301,7 @@ The kit's SRAM models have a typical view only, so every figure that rests on th
   its timing views are written from the same models. Every slack through an SRAM, in the slice or
   across the hierarchy, is an estimate.
 * SRAM power. Each 256x128 SRAM draws about 3.0 mW (its model's figure plus a 0.45 mW adder) and
-  each 256x64 SRAM about 2.6 mW. The SRAMs make up about three quarters of each slice's 23.71 mW, so
+  each 256x64 SRAM about 2.6 mW. The SRAMs make up about three quarters of each slice's 23.75 mW, so
   every power figure above is an estimate.
 * Static drop. Every IR figure rests on that power.
 
@@ -306,22 +310,23 @@ The workload's activity comes from a simulation without cell delays, so glitch p
 Results
 =======
 
-The figures below come from the sign-off runs of the routed slice (run 11c) and top (run 13c) and
-from the project's own checks on the same layouts, as listed in the README's table of targets and
+The figures below come from run 15b (``make signoff`` from a clean checkout of commit ebc1d1f):
+the sign-off runs of the routed slice and top and the project's own checks on the same layouts, as listed in the README's table of targets and
 results. Slack is at SS for setup and at SS and FF for hold, with 5% OCV.
 
 ==========================================  ============================  =====================
 Figure                                      Result                        Run
 ==========================================  ============================  =====================
-Setup slack, top (slice views)              +19.2 ps                      sign-off, 13c
-Hold slack, top, SS and FF                  +40.7 and +18.0 ps            sign-off, 13c
-Flat setup slack, ``func`` and ``shift``    +25.0 and +262.1 ps           flat timing, 13c
-Flat hold slack, SS and FF                  +21.5 and +9.3 ps             flat timing, 13c
-Setup and hold slack, slice                 +55.4, +21.5 and +9.3 ps      sign-off, 11c
-Die area, top                               295,206 um2                   sign-off, 13c
-DRC, top                                    0 beyond stock classes        sign-off, 13c
-LVS, top                                    pass                          sign-off, 13c
-Scan shift, 35 chains at 100 MHz            pass                          scan-sim, 13c
+Sign-off verdict, slice and top             SIGNOFF PASS at both          sign-off, 15b
+Setup slack, top (slice views)              +23.2 ps                      sign-off, 15b
+Hold slack, top, SS and FF                  +44.0 and +14.1 ps            sign-off, 15b
+Flat setup slack, ``func`` and ``shift``    +28.3 and +373.3 ps           flat timing, 15b
+Flat hold slack, SS and FF                  +25.2 and +9.3 ps             flat timing, 15b
+Setup and hold slack, slice                 +43.8, +25.2 and +1.35 ps     sign-off, 15b
+Die area, top                               295,206 um2                   sign-off, 15b
+DRC, top                                    0 beyond stock classes        sign-off, 15b
+LVS, top                                    pass                          sign-off, 15b
+Scan shift, 35 chains at 100 MHz            pass                          scan-sim, 15b
 ==========================================  ============================  =====================
 
 Rebuilding the views

@@ -31,6 +31,8 @@ Run  Level  Stage reached                WNS (ps)  TNS (ps)  Hold (ps)   Overflo
 14d  top    global route (slice hold 5)  -22.8     -1,601    +16.1 (FF)  7 tracks   not run     stopped at the gate
 15a  top    global route (budgets held)  -11.7     -131      +18.2 (FF)  9 tracks   not run     stopped at the gate (limit 6)
 15a  top    GDS (gate at 10 tracks)      +16.8     0         +15.4 (FF)  9 tracks   0 (router)  28,909 cells, die 587x503 um
+15b  slice  full sign-off, make signoff  +43.8     0         +1.35 (FF)  9 tracks   0 (deck)    43,100 cells, 55.39%, PASS
+15b  top    full sign-off, make signoff  +23.2     0         +14.1 (FF)  9 tracks   0 (deck)    28,909 cells, PASS
 ===  =====  ===========================  ========  ========  ==========  =========  ==========  =============================
 
 Each decision is recorded beside this table (``rNN_*.rst``).

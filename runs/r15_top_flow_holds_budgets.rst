@@ -112,3 +112,38 @@ found 598 endpoints under their required time with the limits set, and met them 
 4,804 instances (1,333 up, 1,849 down, 1,622 threshold swaps) without inserting a buffer (its log,
 ``5_1_grt.log``); the SLVT share rose by 1.2 points, and the slew and load repair needed 315
 buffers fewer on the request bus.
+
+Run 15b: one clean sign-off run
+-------------------------------
+
+``make signoff`` in one call on a clean clone of commit ebc1d1f, with ``build/`` a link to an
+empty folder under ``/var/cache``, took 172.9 minutes on the 15-core machine: synthesis and both
+layouts (about 12 minutes, flow steps at 4 threads), the slice's full sign-off (about 50 minutes at
+``-j 14``), the top's (about 95 minutes, of which DRC took 93 as the longest check), the hand-off
+views and the own checks (about 30 minutes, flat timing two sessions at a time).
+
+=====================================  ===================  ===================
+Figure                                 Slice                Top
+=====================================  ===================  ===================
+Verdict                                SIGNOFF PASS, 28     SIGNOFF PASS, 30
+Setup slack, SS                        +43.8 ps             +23.2 ps
+Hold slack, SS and FF                  +25.2, +1.35 ps      +44.0, +14.1 ps
+Flat timing, func SS setup and hold    --                   +28.3, +25.2 ps
+Flat timing, FF hold; shift SS setup   --                   +9.3, +373.3 ps
+Power at the workload (est.)           23.75 mW             200.94 mW
+Static drop, VDD and VSS (est.)        0.154%, 0.159%       1.152%, 1.220%
+Whole die, VDD and VSS (est.)          --                   1.306%, 1.379%
+Cells                                  43,100               28,909 own
+Die area                               30,354 um2           295,206 um2
+DRC beyond the stock classes           0                    0
+=====================================  ===================  ===================
+
+Every own check passed: floorplan, M6 bands, top floorplan, SRAM clocks, scan shift of both levels
+(with one capture), SLVT, SRAM power, flat timing in both modes at SS and FF, the budgets (20 of
+20 pin groups, worst margin 10.4 ps on ``drained``) and the targets. The slice's figures equal its
+run 14b's. Excerpts are in ``signoff_excerpts.rst``; the hand-off checksums of this run are in
+``r15_handoff_SHA256SUMS.txt``.
+
+Not done in this round: a limit on the paths through the slices' outputs in the top's flow (the
+output side of the budgets is measured, not held), the global-route gates at zero, setup repair
+after the top's tree.
