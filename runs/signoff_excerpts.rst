@@ -91,7 +91,93 @@ Top, run 15b (``signoff run -j 14 --record signoff/pac_top.toml``)
     N/A   record       19 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS pac_top: 30 passed; not applicable: frozen, antenna, faults, record
 
-@@RELEASEEXCERPT@@
+Release runs (``signoff run --release``), after run 15b
+--------------------------------------------------------
+
+Both on the same checkout and build as run 15b, with its record in ``runs/signoff.csv``, each into a
+folder of its own (``--out``) so that the own checks' inputs stayed in place.
+
+Slice (``signoff run -j 6 --release signoff/pac_slice.toml``, 77 minutes):
+
+::
+
+    signoff 1.6d: pac_slice (block, asap7); logs in /var/cache/pac-rel/signoff/pac_slice_release
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 49 s
+    PASS  size         2 of 2 items passed, 56 s
+    PASS  structure    6 of 6 items passed, 63 s
+    PASS  grid         7 of 7 items passed, 82 s
+    PASS  design       14 of 14 items passed, 91 s
+    PASS  lvs          7 of 7 items passed, 348 s
+    PASS  equiv        6 of 6 items passed, 733 s
+    PASS  bench        15 of 15 items passed, 744 s
+    PASS  macros       11 of 11 items passed, 779 s
+    PASS  crossings    2 of 2 items passed, 937 s
+    PASS  electrical   13 of 13 items passed, 1168 s
+    PASS  parasitics   3 of 3 items passed, 1171 s
+    PASS  corners      11 of 11 items passed, 1175 s
+    PASS  slack        36 of 36 items passed, 1176 s
+    PASS  rtl          6 of 6 items passed, 1187 s
+    PASS  routing      6 of 6 items passed, 1648 s
+    PASS  coverage     4 of 4 items passed, 2329 s
+    PASS  exceptions   3 of 3 items passed, 2985 s
+    PASS  clocks       10 of 10 items passed, 2987 s
+    PASS  constrained  19 of 19 items passed, 2988 s
+    PASS  sdc          20 of 20 items passed, 2990 s
+    PASS  power        3 of 3 items passed, 2997 s
+    PASS  ir           2 of 2 items passed, 3584 s
+    PASS  drc          3 of 3 items passed, 4082 s
+    PASS  gatesim      24 of 24 items passed, 4510 s
+    PASS  mutants      2 of 2 items passed, 4610 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS pac_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Top (``signoff run -j 8 --release signoff/pac_top.toml``, 111 minutes):
+
+::
+
+    signoff 1.6d: pac_top (block, asap7); logs in /var/cache/pac-rel/signoff/pac_top_release
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 60 s
+    PASS  size         2 of 2 items passed, 63 s
+    PASS  structure    7 of 7 items passed, 70 s
+    PASS  design       14 of 14 items passed, 92 s
+    PASS  equiv        6 of 6 items passed, 109 s
+    PASS  crossings    6 of 6 items passed, 164 s
+    PASS  parasitics   3 of 3 items passed, 209 s
+    PASS  electrical   13 of 13 items passed, 211 s
+    PASS  slack        42 of 42 items passed, 211 s
+    PASS  corners      11 of 11 items passed, 212 s
+    PASS  rtl          6 of 6 items passed, 344 s
+    PASS  bench        16 of 16 items passed, 506 s
+    PASS  grid         7 of 7 items passed, 652 s
+    PASS  routing      6 of 6 items passed, 787 s
+    PASS  macros       7 of 7 items passed, 857 s
+    PASS  gatesim      24 of 24 items passed, 906 s
+    PASS  power        4 of 4 items passed, 978 s
+    PASS  coverage     4 of 4 items passed, 989 s
+    PASS  ir           2 of 2 items passed, 1240 s
+    PASS  clocks       16 of 16 items passed, 1405 s
+    PASS  exceptions   3 of 3 items passed, 1405 s
+    PASS  constrained  19 of 19 items passed, 1407 s
+    PASS  sdc          21 of 21 items passed, 1442 s
+    PASS  lvs          7 of 7 items passed, 1590 s
+    PASS  mutants      2 of 2 items passed, 2696 s
+    PASS  drc          3 of 3 items passed, 6635 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS pac_top: 31 passed; not applicable: frozen, antenna, faults
 
 Own checks, run 15b (``make signoff``'s own checks, selected lines)
 -------------------------------------------------------------------
