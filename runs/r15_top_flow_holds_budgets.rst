@@ -106,21 +106,23 @@ Clock tree                          --      --          --      --      180     
 All inserted cells                  5,261   2,512       5,989   4,122   18,064       18,274
 ==================================  ======  ==========  ======  ======  ===========  ===========
 
-The setup-repair buffers (the flow's ``rebuffer`` and ``split`` cells) are the same in both runs
-and are inserted before the tree, where the budgets are not yet set. At global routing the repair
-found 598 endpoints under their required time with the limits set, and met them by resizing
-4,804 instances (1,333 up, 1,849 down, 1,622 threshold swaps) without inserting a buffer (its log,
-``5_1_grt.log``); the SLVT share rose by 1.2 points, and the slew and load repair needed 315
-buffers fewer on the request bus.
+The setup-repair column is nearly the same in both runs (5,989 against 5,991, equal in the
+request, completion and readback classes); the cells were not traced further.
+At global routing (``5_1_grt.log``) the repair found 598 endpoints under their required time with
+the limits set. Its first pass resized 4,804 instances (1,333 up, 1,849 down, 1,622 threshold swaps)
+and inserted no buffer; after the hold repair (2,699 hold buffers) a second setup pass on 33
+endpoints removed 1,256 buffers, inserted 528 and resized 1,593 more, and left a few endpoints
+under the limits (-11.7 ps worst, inside the gate's -20 ps). The SLVT share rose by 1.2 points, and
+the slew and load repair's cells on the request bus fell by 315.
 
 Run 15b: one clean sign-off run
 -------------------------------
 
 ``make signoff`` in one call on a clean clone of commit ebc1d1f, with ``build/`` a link to an
 empty folder under ``/var/cache``, took 172.9 minutes on the 15-core machine: synthesis and both
-layouts (about 12 minutes, flow steps at 4 threads), the slice's full sign-off (about 50 minutes at
-``-j 14``), the top's (about 95 minutes, of which DRC took 93 as the longest check), the hand-off
-views and the own checks (about 30 minutes, flat timing two sessions at a time).
+layouts (about 12 minutes, flow steps at 4 threads), the slice's full sign-off (about 38 minutes at
+``-j 14``), the top's (about 97 minutes, of which DRC took 93 as the longest check), the hand-off
+views and the own checks (about 36 minutes, flat timing two sessions at a time).
 
 =====================================  ===================  ===================
 Figure                                 Slice                Top
