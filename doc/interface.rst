@@ -91,6 +91,16 @@ Bits           Field
 [319:316]      reserved, not read
 =============  ===========================================================================
 
+A request is transferred at each edge at which ``req_valid`` and ``req_ready`` are both high.
+``req_ready`` is a register output, and it falls only when the block's two request registers at the
+port (the port register and its skid register) are full. The block
+takes one request per cycle as long as each slice has room; requests that spread over the slices, as
+the interleave makes them, are never held up by the spine. Toward any one slice the block passes at
+most two requests (or flush markers) in three consecutive cycles, since its copy of the slice's
+ready comes a cycle late and the request then takes a further cycle to reach the slice (release 1.0
+passed one every cycle). A stream of requests to a single slice is bounded by the slice's own issue
+rate of one every two cycles in any case.
+
 With *S* the operand size in bits, the atomic works on the following part of the quarter: word
 *w* = ``addr[3:2]`` (bits [32w+31:32w]) for 32 bits, half *h* = ``addr[3]`` (bits [64h+63:64h]) for
 64 bits, and the whole quarter for 128 bits. The old value *old* is that part before the atomic.
@@ -132,8 +142,8 @@ is reused gets one completion per request.
 
 The latency of a request is counted in ``clk`` edges, from the edge at which it is transferred on the
 request link to the first edge at which ``cpl_valid`` is high with its completion. An isolated hit, with
-``cpl_ready`` high, has a latency of 9 or 10 cycles, depending on the issue phase, and never more
-than 12.
+``cpl_ready`` high, has a latency of 10 or 11 cycles, depending on the issue phase, and never more
+than 12. (Release 1.0 took 9 or 10; release 1.1 registers each request beside its slice's column.)
 
 Flush handshake
 ===============
@@ -156,6 +166,10 @@ No completion of a new-epoch request, malformed ones included, appears on ``cpl_
 ``flush_ack`` has risen. Old-epoch completions are never held. Whether the last of them leaves before
 or after ``flush_ack`` rises is free. A flush needs the completion link to drain, so a host that holds
 ``cpl_ready`` low can stall it.
+
+The block passes each slice its flush marker through the slice's column register and reads each
+slice's ``drained`` through one as well, so a flush takes two ``clk`` cycles longer in the block than
+in release 1.0 before the controllers' flush starts. Nothing else of the handshake changes.
 
 The controller flush uses ``mem<i>_flush_req`` and ``mem<i>_flush_ack`` with the same four phases. Once
 all eight slices have drained, the block raises all eight requests together. A controller raises its
@@ -286,9 +300,16 @@ leaves reset one cycle after the top's column register releases it. Its port fli
 ``drained``) are held low by the pin and by the internal reset alike, so the ports stay quiet through
 that extra cycle.
 
-A beat is transferred in every cycle in which ``in_valid`` is high. The top sends on a registered copy
-of ``in_ready``, so ``in_valid`` can be high in the cycle after ``in_ready`` fell. The slice raises
-``in_ready`` only while its ingress queue has room for two beats, which covers that one late beat.
+A beat is transferred in every cycle in which ``in_valid`` is high. The slice raises ``in_ready`` only
+while its ingress queue has room for two beats, and it counts on the top to keep the following rule at
+its pins: ``in_valid`` is high in cycle *t* + 1 only if ``in_ready`` was high in cycle *t* - 1 and
+``in_valid`` was not high in both cycles *t* - 1 and *t*. The queue then holds at most three entries
+when a beat arrives, and never overflows. The top's request port sends on a registered copy of
+``in_ready``, and its column register beside the slice adds one more cycle, so ``in_valid`` can be
+high in the two cycles after ``in_ready`` fell; the port's limit of two beats to a slice in three
+cycles covers the second one. (Release 1.0 had no column register, and its rule was the shorter one
+that ``in_valid`` in cycle *t* needs ``in_ready`` in cycle *t* - 1.) The top checks this rule by an
+assertion at every slice's pins.
 
 ``drained`` is low after reset. It falls in the cycle after the slice accepts a marker beat at its input
 (``in_valid`` and ``in_mark`` high), not when the marker leaves the ingress queue. It rises when the
@@ -297,7 +318,9 @@ therefore still be high from the previous flush when a new flush starts. The top
 drained only after it has sent the slice its marker and seen ``drained`` low after it, then high.
 
 The top keeps at most one ``log_rd_valid`` outstanding per slice. The slice answers each with one
-``log_rd_done`` pulse after a number of cycles that is not fixed.
+``log_rd_done`` pulse after a number of cycles that is not fixed. The top passes ``log_rd_valid``, ``log_rd_index``
+and ``log_rd_word`` to the slice through its column register, and takes ``log_rd_done`` and
+``log_rd_data`` back through it, which adds two ``clk`` cycles to an undo-log register read.
 
 Where requests meet
 ===================
