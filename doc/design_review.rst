@@ -146,6 +146,86 @@ runs, selected with ``+test=NAME``, and every one of them passes on the RTL.
        replay ahead of the ingress queue.
      - ``slot`` (completion within the bound of the interface specification), pipeline model check
 
+Release 1.1 review
+==================
+
+Release 1.1 registers the spine's signals beside each slice column (plan, section Slice pipeline).
+Before its RTL was written, the changed specification was reviewed again from the requirements and
+the two specifications alone, working cycle by cycle through the ready path at full rate,
+backpressure from ``cpl_ready``, flush and power-fail sequences in flight, and each reset alone in
+mid-transfer. Rows C1 to C8 are its findings. Runs named ``extra:NAME`` belong to the extra bench
+under ``tests/bench``, which signoff counts for coverage and mutants but not at a release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - ``hresetn`` falls during an undo-log read whose slice answers slowly (14 cycles or more). The
+       next access, captured after the reset, meets the late answer and returns the abandoned read's
+       word with OKAY.
+     - high
+     - The register file already drops such an answer (it waits for it, discards it and raises no
+       acknowledge) before it takes the next request. The interface specification now says so
+       (section Fabric reset alone).
+     - ``extra:fabric_reset_log`` (``hresetn`` at each ``hclk`` edge of undo-log reads, then an access)
+   * - C2
+     - The two slices of a column share one readback word since release 1.1, so two reads outstanding
+       in one column could meet in it, although the rule allowed one per slice.
+     - medium
+     - One log read outstanding in the whole block (the register file's state machine), stated in the
+       interface specification, section Slice ports. The column register selects by ``log_rd_done``.
+     - assertions in the column register (never two requests or two answers in one column),
+       ``ahb``, ``extra:fabric_reset_log``
+   * - C3
+     - "Low while ``rst_n`` is low" cannot hold at the first edges, since the registers reset
+       synchronously and the slices take the reset a cycle later through their column register.
+     - medium
+     - The interface specification gives the first edge after ``rst_n`` falls from which each output
+       is low, and that a request transferred at the first edge is lost.
+     - ``reset_core``, ``extra:reset_edges`` (each output checked from its stated edge)
+   * - C4
+     - The plan's verification figures were release 1.0's (hit latency 9 and 10), and its cycle count
+       through the slice did not match the pipeline table.
+     - medium
+     - The latency figures come from the bench on the release 1.1 RTL, and the count reads six cycles,
+       seven with the wait for the lookup phase.
+     - ``latency``, ``workload``, ``same_line`` (figures in the plan, section Verification)
+   * - C5
+     - Under a reading of ``in_ready`` one cycle older than intended, the port's rule overflows the
+       ingress queue. One sentence of the plan's argument was wrong.
+     - low
+     - The interface specification pins ``in_ready`` to the occupancy of its own cycle, and the plan
+       gives the two-beat argument.
+     - the column register's assertion of the slice-pin rule and the ingress queue's overflow
+       assertion, in every run; both fire in the bench with the port's limit removed
+   * - C6
+     - The slice port table still gave ``release_held`` as a pulse "when ``flush_ack`` rises", which is
+       a cycle early since release 1.1.
+     - low
+     - The table gives the pulse in the cycle after ``flush_ack`` rises.
+     - ``flush``
+   * - C7
+     - At full link rate the flush marker seemed to cost a link cycle, which the figure of 0 stall
+       cycles did not show.
+     - low
+     - Markers are per-slice flags sent beside requests, so the epoch edge costs a link cycle only when
+       the requests around it go to one slice (up to two cycles). The plan says so (section Flush
+       under load).
+     - ``workload`` (flush under the sustained workload), ``extra:flush_one_slice``
+   * - C8
+     - After a release, new atomics keep writing the undo log while up to 64 held completions wait to
+       be rebuilt from it, so an entry could be overwritten before its completion is rebuilt.
+     - medium
+     - Predates release 1.1 and lies in the slice, which this release does not change. The case is
+       run against the slice as released.
+     - ``extra:held_rebuild`` (held queue full, traffic continuing after the release)
+
 Model checks
 ============
 

@@ -283,7 +283,8 @@ Port                Dir   Width  Meaning
 ``out_ready``       in    1      completion ready, a top register output
 ``out_data``        out   150    completion, in the layout of ``cpl_data``
 ``drained``         out   1      the epoch closed by the last marker is drained
-``release_held``    in    1      one-cycle pulse when ``flush_ack`` rises, held completions may leave
+``release_held``    in    1      one-cycle pulse in the cycle after ``flush_ack`` rises, held completions
+                                   may leave
 ``log_rd_valid``    in    1      one-cycle log read request
 ``log_rd_index``    in    8      log entry
 ``log_rd_word``     in    3      word 0 to 7, as LOG_WORD0 to LOG_WORD7
@@ -300,8 +301,9 @@ leaves reset one cycle after the top's column register releases it. Its port fli
 ``drained``) are held low by the pin and by the internal reset alike, so the ports stay quiet through
 that extra cycle.
 
-A beat is transferred in every cycle in which ``in_valid`` is high. The slice raises ``in_ready`` only
-while its ingress queue has room for two beats, and it counts on the top to keep the following rule at
+A beat is transferred in every cycle in which ``in_valid`` is high. ``in_ready`` is high in cycle *t*
+only if the ingress queue holds at most two entries in cycle *t*, counting the entry written at the
+edge that starts *t*. The slice counts on the top to keep the following rule at
 its pins: ``in_valid`` is high in cycle *t* + 1 only if ``in_ready`` was high in cycle *t* - 1 and
 ``in_valid`` was not high in both cycles *t* - 1 and *t*. The queue then holds at most three entries
 when a beat arrives, and never overflows. The top's request port sends on a registered copy of
@@ -317,7 +319,8 @@ epoch closed by that marker is drained and stays high until the next marker beat
 therefore still be high from the previous flush when a new flush starts. The top counts a slice as
 drained only after it has sent the slice its marker and seen ``drained`` low after it, then high.
 
-The top keeps at most one ``log_rd_valid`` outstanding per slice. The slice answers each with one
+The top keeps at most one ``log_rd_valid`` outstanding in the whole block, since the two slices
+of a column return their read data through one column register. The slice answers each with one
 ``log_rd_done`` pulse after a number of cycles that is not fixed. The top passes ``log_rd_valid``, ``log_rd_index``
 and ``log_rd_word`` to the slice through its column register, and takes ``log_rd_done`` and
 ``log_rd_data`` back through it, which adds two ``clk`` cycles to an undo-log register read.
@@ -409,9 +412,14 @@ Reset        Minimum length, both clocks running     At 1.111 ns  Reason
 Core reset alone
 ----------------
 
-``rst_n`` resets the whole core domain. ``req_ready``, ``cpl_valid``, ``flush_ack``, every
-``mem<i>_rd_valid``, ``mem<i>_wr_valid`` and ``mem<i>_flush_req`` are low while it is low. Fill beats,
-credits and ``flush_req`` are ignored. The directory and the log head are cleared, which discards
+``rst_n`` resets the whole core domain. Its assertion reaches the core's registers at once, and they
+take it at the next ``clk`` edge, since they reset synchronously. ``req_ready``, ``cpl_valid``,
+``flush_ack`` and every ``mem<i>_flush_req`` are low from the first ``clk`` edge after ``rst_n`` falls,
+and every ``mem<i>_rd_valid``, ``mem<i>_wr_valid`` and ``mem<i>_wr_last`` from the second, because the
+slices take the reset through their column register. They stay low while ``rst_n`` is low. A request
+transferred at the first edge is lost with the rest of the block's state, and a write-back can end
+after beat 0. Fill beats, credits and ``flush_req`` that arrive while ``rst_n`` is low are
+ignored, since the state that would count them is cleared. The directory and the log head are cleared, which discards
 the write buffer's content, and atomics in flight, held completions and the registers are lost.
 The DRAM controllers are reset with the core.
 
@@ -439,7 +447,10 @@ Fabric reset alone
 may not take effect. The core domain keeps running and its registers keep their values. Traffic and
 flushes are not disturbed. An access whose address phase is sampled at the first ``hclk`` edge after
 ``hresetn`` rises is captured and completes, possibly after extra wait states while the core side ends
-the previous handshake.
+the previous handshake. If the abandoned access was an undo-log read whose slice has not answered,
+the core side waits for that answer, discards it and raises no acknowledge for it, and only then
+takes the next request. A read of the undo log therefore never returns another read's data, however
+long its slice takes to answer.
 
 Both resets together act as the core reset, with the fabric side also returned to idle.
 
