@@ -37,6 +37,7 @@
       "rtl/pac_reset_sync.sv",
       "rtl/pac_top_req_port.sv",
       "rtl/pac_top_cpl_column.sv",
+      "rtl/pac_top_slice_column.sv",
       "rtl/pac_top_cpl_output.sv",
       "rtl/pac_top_flush_seq.sv",
       "rtl/pac_top_regfile.sv",

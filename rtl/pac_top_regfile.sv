@@ -30,7 +30,7 @@ module pac_top_regfile
   output logic [LOG_INDEX_WIDTH-1:0] log_rd_index,
   output logic [LOG_WORD_SEL_WIDTH-1:0] log_rd_word,
   input  logic [SLICES-1:0] log_rd_done,
-  input  logic [SLICES-1:0][LOG_DATA_WIDTH-1:0] log_rd_data
+  input  logic [SLICES/2-1:0][LOG_DATA_WIDTH-1:0] log_rd_data
 );
 
   logic request_seen;
@@ -107,7 +107,7 @@ module pac_top_regfile
   logic [LOG_DATA_WIDTH-1:0] log_answer_data;
 
   always_comb begin
-    log_answer_data = log_rd_data[log_slice];
+    log_answer_data = log_rd_data[log_slice[1:0]];
     if (log_rd_word == 3'd4) begin
       log_answer_data[4:2] = log_slice;
     end

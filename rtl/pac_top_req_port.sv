@@ -1,7 +1,8 @@
 // The west-edge port register takes each request, checks that it is well formed and decodes its slice
-// from address bits 8 to 6, then offers it on the spine bus to that slice. A skid register behind it
-// keeps req_ready a register output. When a flush starts, every slice gets a marker beat that goes
-// behind the old-epoch requests still held here for that slice and ahead of any new-epoch one.
+// from address bits 8 to 6, then offers it on the spine bus to the column register of that slice. A
+// skid register behind it keeps req_ready a register output. When a flush starts, every slice gets a
+// marker beat that goes behind the old-epoch requests still held here for that slice and ahead of any
+// new-epoch one.
 module pac_top_req_port
   import pac_pkg::*;
 (
@@ -101,17 +102,28 @@ module pac_top_req_port
   assign skid_old = skid_epoch != epoch;
   assign held_old = ({SLICES{port_valid && port_old}} & port_target) | ({SLICES{skid_valid && skid_old}} & skid_target);
 
-  // A slice raises in_ready only with two entries free, so the port may send on a copy that is one
-  // cycle late. The copy keeps the slices' in_ready wires off the port register's load enable.
+  // A slice raises in_ready only with two entries free, and a beat reaches it a cycle after it leaves
+  // here, through its column register. The port sends on a copy of in_ready that is a cycle late, so
+  // that copy covers the beats sent in the two cycles before, and a third beat in a row has to wait
+  // for a fresh copy. The copy keeps the slices' in_ready wires off the port register's load enable.
   logic [SLICES-1:0] slice_ready;
+  logic [SLICES-1:0] sent_last;
+  logic [SLICES-1:0] sent_before;
+  logic [SLICES-1:0] slice_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slice_ready <= '0;
+      sent_last <= '0;
+      sent_before <= '0;
     end else begin
       slice_ready <= slice_in_ready;
+      sent_last <= slice_in_valid;
+      sent_before <= sent_last;
     end
   end
+
+  assign slice_open = slice_ready & ~(sent_last & sent_before);
 
   // offers on the spine
   logic [SLICES-1:0] request_offer;
@@ -120,9 +132,9 @@ module pac_top_req_port
 
   assign request_offer = {SLICES{port_valid}} & port_target & ~(marker_pending & {SLICES{!port_old}});
   assign marker_offer = marker_pending & ~held_old;
-  assign slice_in_valid = (request_offer | marker_offer) & slice_ready;
+  assign slice_in_valid = (request_offer | marker_offer) & slice_open;
   assign slice_in_mark = marker_offer;
-  assign port_go = |(request_offer & slice_ready);
+  assign port_go = |(request_offer & slice_open);
 
   assign slice_in_line = port_line;
   assign slice_in_word = port_word;
@@ -139,7 +151,7 @@ module pac_top_req_port
     end else if (flush_start) begin
       marker_pending <= '1;
     end else begin
-      marker_pending <= marker_pending & ~(marker_offer & slice_ready);
+      marker_pending <= marker_pending & ~(marker_offer & slice_open);
     end
   end
 
