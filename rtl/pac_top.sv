@@ -216,6 +216,7 @@ module pac_top
   pac_top_req_port u_req_port (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .req_valid        (req_valid),
     .req_ready        (req_ready),
     .req_data         (req_data[REQ_TAG_LSB+REQ_TAG_WIDTH-1:0]),
@@ -269,6 +270,7 @@ module pac_top
     pac_top_slice_column u_slice_column (
       .clk                (clk),
       .rst_n              (core_rst_n),
+      .scan_en            (scan_en),
       .beat_valid         ({beat_valid[column + SLICES / 2], beat_valid[column]}),
       .beat_mark          ({beat_mark[column + SLICES / 2], beat_mark[column]}),
       .beat_line          (beat_line),
@@ -315,6 +317,7 @@ module pac_top
     pac_top_cpl_column u_cpl_column (
       .clk          (clk),
       .rst_n        (core_rst_n),
+      .scan_en      (scan_en),
       .north_valid  (slice_out_valid[column]),
       .north_ready  (slice_out_ready[column]),
       .north_data   (slice_out_data[column]),
@@ -330,6 +333,7 @@ module pac_top
   pac_top_cpl_output u_cpl_output (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .column_valid (column_valid),
     .column_ready (column_ready),
     .column_data  (column_data),

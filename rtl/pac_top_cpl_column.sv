@@ -7,6 +7,7 @@ module pac_top_cpl_column
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // north and south slice of the column
   input  logic north_valid,
@@ -54,27 +55,31 @@ module pac_top_cpl_column
   assign remaining = {1'b0, head_valid} + {1'b0, tail_valid} - {1'b0, pop};
   assign filled_next = remaining + {1'b0, north_arrive} + {1'b0, south_arrive};
 
-  always_ff @(posedge clk) begin
-    case (remaining)
-      2'd0: begin
-        if (any_arrive) begin
-          head_data <= first_data;
-        end
-        if (both_arrive) begin
-          tail_data <= second_data;
-        end
-      end
-      2'd1: begin
-        if (pop) begin
-          head_data <= tail_data;
-        end
-        if (any_arrive) begin
-          tail_data <= first_data;
-        end
-      end
-      default: begin
-      end
-    endcase
+  // An empty buffer takes the first arrival into the head and a second into the tail. With one
+  // entry left, the tail moves up on a pop and an arrival goes into the tail.
+  logic head_clk;
+  logic tail_clk;
+
+  pac_clock_gate u_head_gate (
+    .clk      (clk),
+    .enable   ((remaining == 2'd0 && any_arrive) || (remaining == 2'd1 && pop)),
+    .scan_en  (scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data <= remaining == 2'd0 ? first_data : tail_data;
+  end
+
+  pac_clock_gate u_tail_gate (
+    .clk      (clk),
+    .enable   ((remaining == 2'd0 && both_arrive) || (remaining == 2'd1 && any_arrive)),
+    .scan_en  (scan_en),
+    .gated_clk(tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    tail_data <= remaining == 2'd0 ? second_data : first_data;
   end
 
   // grants for the next cycle

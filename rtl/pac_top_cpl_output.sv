@@ -8,6 +8,7 @@ module pac_top_cpl_output
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // column buses
   input  logic [SLICES/2-1:0] column_valid,
@@ -97,11 +98,18 @@ module pac_top_cpl_output
   end
 
   // An arrival is copied even when it goes straight out, since the copy is then never marked valid.
-  always_ff @(posedge clk) begin
-    for (int column = 0; column < COLUMNS; column++) begin
-      if (arrive[column]) begin
-        wait_data[column] <= column_data[column];
-      end
+  for (genvar column = 0; column < COLUMNS; column++) begin : gen_wait
+    logic wait_clk;
+
+    pac_clock_gate u_wait_gate (
+      .clk      (clk),
+      .enable   (arrive[column]),
+      .scan_en  (scan_en),
+      .gated_clk(wait_clk)
+    );
+
+    always_ff @(posedge wait_clk) begin
+      wait_data[column] <= column_data[column];
     end
   end
 

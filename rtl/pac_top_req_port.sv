@@ -8,6 +8,7 @@ module pac_top_req_port
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // request link
   input  logic req_valid,
@@ -182,44 +183,57 @@ module pac_top_req_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (port_load) begin
-      if (port_from_skid) begin
-        port_epoch <= skid_epoch;
-        port_target <= skid_target;
-        port_line <= skid_line;
-        port_word <= skid_word;
-        port_opcode <= skid_opcode;
-        port_size <= skid_size;
-        port_tag <= skid_tag;
-        port_operand <= skid_operand;
-        port_bad <= skid_bad;
-      end else begin
-        port_epoch <= epoch;
-        port_target <= target;
-        port_line <= address[ADDR_WIDTH-1:9];
-        port_word <= address[5:2];
-        port_opcode <= opcode;
-        port_size <= size;
-        port_tag <= req_data[REQ_TAG_LSB +: REQ_TAG_WIDTH];
-        port_operand <= req_data[REQ_OPERAND_LSB +: OPERAND_WIDTH];
-        port_bad <= malformed;
-      end
+  logic port_clk;
+  logic skid_clk;
+
+  pac_clock_gate u_port_gate (
+    .clk      (clk),
+    .enable   (port_load),
+    .scan_en  (scan_en),
+    .gated_clk(port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    if (port_from_skid) begin
+      port_epoch <= skid_epoch;
+      port_target <= skid_target;
+      port_line <= skid_line;
+      port_word <= skid_word;
+      port_opcode <= skid_opcode;
+      port_size <= skid_size;
+      port_tag <= skid_tag;
+      port_operand <= skid_operand;
+      port_bad <= skid_bad;
+    end else begin
+      port_epoch <= epoch;
+      port_target <= target;
+      port_line <= address[ADDR_WIDTH-1:9];
+      port_word <= address[5:2];
+      port_opcode <= opcode;
+      port_size <= size;
+      port_tag <= req_data[REQ_TAG_LSB +: REQ_TAG_WIDTH];
+      port_operand <= req_data[REQ_OPERAND_LSB +: OPERAND_WIDTH];
+      port_bad <= malformed;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (skid_load) begin
-      skid_epoch <= epoch;
-      skid_target <= target;
-      skid_line <= address[ADDR_WIDTH-1:9];
-      skid_word <= address[5:2];
-      skid_opcode <= opcode;
-      skid_size <= size;
-      skid_tag <= req_data[REQ_TAG_LSB +: REQ_TAG_WIDTH];
-      skid_operand <= req_data[REQ_OPERAND_LSB +: OPERAND_WIDTH];
-      skid_bad <= malformed;
-    end
+  pac_clock_gate u_skid_gate (
+    .clk      (clk),
+    .enable   (skid_load),
+    .scan_en  (scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_epoch <= epoch;
+    skid_target <= target;
+    skid_line <= address[ADDR_WIDTH-1:9];
+    skid_word <= address[5:2];
+    skid_opcode <= opcode;
+    skid_size <= size;
+    skid_tag <= req_data[REQ_TAG_LSB +: REQ_TAG_WIDTH];
+    skid_operand <= req_data[REQ_OPERAND_LSB +: OPERAND_WIDTH];
+    skid_bad <= malformed;
   end
 
   // ordering checks

@@ -7,6 +7,7 @@ module pac_top_slice_column
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // spine side, index 0 is the north slice and 1 the south slice
   input  logic [1:0] beat_valid,
@@ -66,34 +67,50 @@ module pac_top_slice_column
   end
 
   // request fields
-  logic request_load;
+  logic request_clk;
 
-  assign request_load = |(beat_valid & ~beat_mark);
+  pac_clock_gate u_request_gate (
+    .clk      (clk),
+    .enable   (|(beat_valid & ~beat_mark)),
+    .scan_en  (scan_en),
+    .gated_clk(request_clk)
+  );
 
-  always_ff @(posedge clk) begin
-    if (request_load) begin
-      slice_in_line <= beat_line;
-      slice_in_word <= beat_word;
-      slice_in_opcode <= beat_opcode;
-      slice_in_size <= beat_size;
-      slice_in_tag <= beat_tag;
-      slice_in_operand <= beat_operand;
-      slice_in_bad <= beat_bad;
-    end
+  always_ff @(posedge request_clk) begin
+    slice_in_line <= beat_line;
+    slice_in_word <= beat_word;
+    slice_in_opcode <= beat_opcode;
+    slice_in_size <= beat_size;
+    slice_in_tag <= beat_tag;
+    slice_in_operand <= beat_operand;
+    slice_in_bad <= beat_bad;
   end
 
   // undo-log readback, one slice at a time
-  always_ff @(posedge clk) begin
-    if (|log_rd_valid) begin
-      slice_log_rd_index <= log_rd_index;
-      slice_log_rd_word <= log_rd_word;
-    end
+  logic log_request_clk;
+  logic log_answer_clk;
+
+  pac_clock_gate u_log_request_gate (
+    .clk      (clk),
+    .enable   (|log_rd_valid),
+    .scan_en  (scan_en),
+    .gated_clk(log_request_clk)
+  );
+
+  always_ff @(posedge log_request_clk) begin
+    slice_log_rd_index <= log_rd_index;
+    slice_log_rd_word <= log_rd_word;
   end
 
-  always_ff @(posedge clk) begin
-    if (|slice_log_rd_done) begin
-      log_rd_data <= slice_log_rd_done[1] ? slice_log_rd_data[1] : slice_log_rd_data[0];
-    end
+  pac_clock_gate u_log_answer_gate (
+    .clk      (clk),
+    .enable   (|slice_log_rd_done),
+    .scan_en  (scan_en),
+    .gated_clk(log_answer_clk)
+  );
+
+  always_ff @(posedge log_answer_clk) begin
+    log_rd_data <= slice_log_rd_done[1] ? slice_log_rd_data[1] : slice_log_rd_data[0];
   end
 
   // The slice counts on two free entries when in_ready is high. A beat here was sent on a copy of
