@@ -96,10 +96,5 @@ slice_flow = $(call flow_make,pac_slice) DONT_USE_CELLS='$(SLICE_DONT_USE)'
 slice_view = VIEW=$(1) VIEWS_DIR=$(CURDIR)/$(3) $(slice_flow) CORNERS=$(2) \
 	run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_views.tcl RUN_LOG_NAME_STEM=views_$(1)_$(2)
 
-# $(call slice_budgets,FOLDER): the slice's spine-edge input budgets for the top's flow, from
-# the routed slice at the slow corner
-slice_budgets = VIEWS_DIR=$(CURDIR)/$(1) $(slice_flow) CORNERS=slow \
-	run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_budgets.tcl RUN_LOG_NAME_STEM=views_budgets
-
 # The top uses the same cells as the slice's repair
 top_flow = $(call flow_make,pac_top) DONT_USE_CELLS='$(SLICE_DONT_USE)'
