@@ -89,7 +89,6 @@ $(SLICE_VIEWS)/pac_slice.lef: $(SLICE_RESULTS)/6_final.gds
 	mkdir -p $(SLICE_VIEWS)
 	$(call slice_view,lef,slow,$(SLICE_VIEWS))
 	for corner in slow fast typ; do $(call slice_view,timing,$$corner,$(SLICE_VIEWS)); done
-	$(call slice_budgets,$(SLICE_VIEWS))
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/pac_slice.gds
 
 route-pac_slice: $(SLICE_RESULTS)/6_final.gds

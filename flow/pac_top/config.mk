@@ -35,7 +35,9 @@ export POST_PDN_TCL = $(DESIGN_DIR)/../scripts/top_bump_sources.tcl
 # Placement. Every port gets a buffer beside its pin, by our own script, and those of
 # the memory links sit in the rows between the die edge and the slices.
 export DONT_BUFFER_PORTS     = 1
-export PLACE_DENSITY         = 0.45
+# At 0.45 the completion output register settled on column 1's registers and pins in the spine,
+# and global routing stayed 603 tracks over there (run 16k); 0.40 left 60 (run 16n).
+export PLACE_DENSITY         = 0.40
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/../scripts/top_scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../scripts/top_port_buffers.tcl
 # Cells off the rows are moved to the nearest row band before each legalizing step
@@ -46,13 +48,11 @@ export PRE_CTS_TCL  = $(DESIGN_DIR)/../scripts/top_cts.tcl
 export CTS_ARGS     = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L \
                       -sink_clustering_size 30 -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
+# Buffers in front of each slice's clock pin after the tree (top_post_cts.tcl)
+export SLICE_CLOCK_DELAY_CELL    = BUFx12_ASAP7_75t_L
+export SLICE_CLOCK_DELAY_BUFFERS = 3
 export POST_CTS_TCL = $(DESIGN_DIR)/../scripts/top_post_cts.tcl
 export TOP_SDC_FILE = $(abspath $(dir $(DESIGN_CONFIG))../../constraints/pac_top_func.sdc)
-
-# The slices' spine-edge input budgets, which the repair after the tree holds (top_budgets.tcl),
-# with 10 ps in hand for the moves of clock and slew from the tree to the routed database
-export SLICE_BUDGETS     ?= $(DESIGN_DIR)/../../build/pac_slice/views/pac_slice_budgets.txt
-export TOP_BUDGET_MARGIN  = 10
 
 # Timing repair. Flat timing reads hold inside a slice a few picoseconds worse than
 # the slice alone, and the top's paths into the slices rest on their views, so the
@@ -64,14 +64,10 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
-export PRE_GLOBAL_ROUTE_TCL  = $(DESIGN_DIR)/../scripts/top_row_snap.tcl
-export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../scripts/slice_global_route.tcl
-# The slice's gate to detailed routing serves here too. A few gcell edges in the spine stay
-# one track over the adjusted capacity after every incremental pass, each with free tracks
-# by the router's own count (runs 14 and 15: 5, then 9 once the request bus is repaired to the
-# slices' budgets); up to ten such tracks go on, as in the slice, and detailed routing must
-# then end with no violation.
-export SLICE_OVERFLOW_LIMIT  = 10
+export PRE_GLOBAL_ROUTE_TCL  = $(DESIGN_DIR)/../scripts/top_pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../scripts/top_global_route.tcl
+# The slice's gate to detailed routing serves here too: no overflow is routed.
+export SLICE_OVERFLOW_LIMIT  = 0
 export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/../scripts/top_detail_route.tcl
 
 # Final report and GDS, with the slices' layout merged

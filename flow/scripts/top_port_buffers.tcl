@@ -11,6 +11,18 @@ set microns [$block getDbUnitsPerMicron]
 set buffer_cell BUFx4_ASAP7_75t_R
 set master [[ord::get_db] findMaster $buffer_cell]
 
+# The request link's inputs meet the port and skid registers a few microns from their pins, and
+# those registers' clock, late by the tree's on-chip variation, missed hold against the port's
+# minimum delay by up to 22 ps at the fast corner (run 16e), which took two or three hold buffers
+# for each of the 321 bits. Their port buffer is the kit's slowest hold buffer instead, which
+# takes about 16 ps more at the fast corner and leaves their 450 ps setup budget ample room.
+set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+
+# The memory links run straight between their ports and the slices, and their 550 ps budgets
+# leave the port buffer and its wire about 50 ps (run 16g: 18 ps short at global routing). Their
+# buffer is the faster BUFx6f, about 18 ps quicker than BUFx4 at the slow corner.
+set fast_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+
 set clock_ports {}
 foreach clock [all_clocks] {
   lappend clock_ports {*}[get_full_name [get_property $clock sources]]
@@ -67,7 +79,13 @@ foreach bterm [$block getBTerms] {
 
   # The port keeps its net, which carries the port's name in the netlist. Every other pin
   # of that net moves to a new net behind the buffer.
-  set buffer [odb::dbInst_create $block $master port_buffer_$count]
+  set cell_master $master
+  if { [regexp {^req_(valid|data)} $name] } {
+    set cell_master $delay_master
+  } elseif { [regexp {^mem\d_(fill_|rd_|wr_)} $name] } {
+    set cell_master $fast_master
+  }
+  set buffer [odb::dbInst_create $block $cell_master port_buffer_$count]
   set inner_net [odb::dbNet_create $block port_net_$count]
   foreach iterm [$net getITerms] {
     set cell [$iterm getInst]
@@ -84,12 +102,12 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm A] connect $inner_net
     [$buffer findITerm Y] connect $net
   }
-  $buffer setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
+  $buffer setLocation [expr { $x - [$cell_master getWidth] / 2 }] [expr { $y - [$cell_master getHeight] / 2 }]
   $buffer setPlacementStatus PLACED
   $buffer setDoNotTouch 1
   incr count
 }
 global_connect
-puts "port buffers: $count ports buffered with $buffer_cell"
+puts "port buffers: $count ports buffered with $buffer_cell, the request link's inputs with [$delay_master getName], the memory links with [$fast_master getName]"
 
 source [file join [file dirname [info script]] top_place_def.tcl]

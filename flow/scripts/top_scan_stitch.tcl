@@ -74,20 +74,45 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  set clock [[[$inst findITerm CLK] getNet] getName]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set branch [$clock_net getName]
+  # A flop behind a clock gate shifts on the gate's own clock, since scan_en opens the gate.
+  foreach driver [$clock_net getITerms] {
+    if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set clock_net [[[$driver getInst] findITerm CLK] getNet]
+    }
+  }
+  set clock [$clock_net getName]
   if {![dict exists $domains $clock]} {
     error "scan stitch: [$inst getName] is clocked by $clock, which has no chain"
   }
-  dict lappend domains $clock [list $inst {*}[centre $inst]]
+  dict lappend domains $clock [list $inst {*}[centre $inst] $branch]
 }
 
-# A chain runs west along the lower half of its flops and back east along the
-# upper half, so it starts and ends near its pins on the east edge.
+# A chain runs west and back east, so it starts and ends near its pins on the east edge.
+# Flops behind one clock gate follow each other: a scan path from one gated tree into
+# another has little common clock path, and its on-chip variation took a hold buffer
+# at nearly every such step (run 16b). The branches go west in turn by the middle of
+# their flops, every second one on the way out and the rest on the way back.
 proc loop_order {flops} {
-  set flops [lsort -integer -index 2 $flops]
-  set half [expr {[llength $flops] / 2}]
-  set out [lsort -integer -decreasing -index 1 [lrange $flops 0 [expr {$half - 1}]]]
-  set back [lsort -integer -index 1 [lrange $flops $half end]]
+  set branches [dict create]
+  foreach flop $flops {
+    dict lappend branches [lindex $flop 3] $flop
+  }
+  set order {}
+  dict for {branch members} $branches {
+    set xs [lmap flop $members {lindex $flop 1}]
+    lappend order [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $members]
+  }
+  set order [lsort -integer -decreasing -index 0 $order]
+  set out {}
+  set back {}
+  foreach {west_going east_going} $order {
+    lappend out {*}[lsort -integer -decreasing -index 1 [lindex $west_going 1]]
+    if {$east_going ne ""} {
+      set back [concat [lsort -integer -index 1 [lindex $east_going 1]] $back]
+    }
+  }
   concat $out $back
 }
 
