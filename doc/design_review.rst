@@ -153,8 +153,10 @@ Release 1.1 registers the spine's signals beside each slice column (plan, sectio
 Before its RTL was written, the changed specification was reviewed again from the requirements and
 the two specifications alone, working cycle by cycle through the ready path at full rate,
 backpressure from ``cpl_ready``, flush and power-fail sequences in flight, and each reset alone in
-mid-transfer. Rows C1 to C8 are its findings. Runs named ``extra:NAME`` belong to the extra bench
-under ``tests/bench``, which signoff counts for coverage and mutants but not at a release.
+mid-transfer. Rows C1 to C8 are its findings. Runs named ``extra:NAME`` belong to the extra benches
+under ``tests/bench``, which signoff counts for coverage and mutants but not at a release. All of
+them pass on the release 1.1 RTL except ``extra:held_rebuild``, which found a fault in the slice
+(row C8).
 
 .. list-table::
    :header-rows: 1
@@ -223,8 +225,13 @@ under ``tests/bench``, which signoff counts for coverage and mutants but not at 
        be rebuilt from it, so an entry could be overwritten before its completion is rebuilt.
      - medium
      - Predates release 1.1 and lies in the slice, which this release does not change. The case is
-       run against the slice as released.
-     - ``extra:held_rebuild`` (held queue full, traffic continuing after the release)
+       run against the slice as released. No log entry was overwritten in it, but it found another
+       fault of the held queue: an atomic parked across a later flush marker no longer counts as
+       held-bound, reserves the output queue directly and completes ahead of older atomics of its
+       slot still waiting in the held queue. The same run fails on the release 1.0 RTL. Open, and
+       listed in the pending list (coverage and mutants) until the slice is changed.
+     - ``extra:held_rebuild`` (held queue full, traffic continuing after the release), which fails;
+       ``extra:held_order`` (two atomics to one slot across two flushes), which fails
 
 Model checks
 ============

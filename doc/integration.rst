@@ -285,11 +285,12 @@ controller sits at its own slice, the memory links do not cross a slice. The top
 slices are the controllers' flush handshakes, which run from the north and south edges to the
 sequencer in the spine, and the spine nets that the repair stages buffered through cells in the
 port-buffer strips. A count over the routed top's DEF of run 13c found 235 such nets crossing the
-slice outlines on M7 (about 52 mm of wire). Of these, 21 are segments of the flush handshakes and
-166 carry the slices' completion data. M6 inside the outlines carries only their short pieces where
-they change layer, about 230 um in all. Since run 14 the top's cells that were off the rows go to
-the nearest row band in the spine instead of the strip beyond a slice, which removes the cause of
-the completion-data crossings; the count was not repeated on the later layouts. The chip routes
+slice outlines on M7 (about 52 mm of wire), 166 of them carrying the slices' completion data. Since
+run 14 the top's cells that were off the rows go to the nearest row band in the spine instead of
+the strip beyond a slice, which removed the cause of those crossings. The same count over the
+routed top of run 16r (release 1.1) finds 16 nets with wire inside a slice outline, each about
+220 um on M7 (3.5 mm in all, and 132 um of M5 where they change layer): the eight
+``mem<i>_flush_req`` and eight ``mem<i>_flush_ack`` paths between the sequencer and their ports. The chip routes
 nothing over the block, since the top's abstract blocks M1 to M9.
 
 Estimates

@@ -208,6 +208,12 @@ A fill is two beats in request order, beat 0 first. The slice has at most one fi
 only when its fill buffer is free. A write-back is two beats, beat 0 first, and no beat of another line
 comes between them. Idle cycles may separate the beats of a fill or of a write-back.
 
+A clean victim is never written back. A miss writes back its victim only when the line is dirty,
+that is when an atomic (a CAS that fails its compare included) has matched it since its last
+write-back, and the flush drain writes back only lines that hold data of the closed epoch. A line
+that the drain has written back stays valid and clean, and a later miss on its slot replaces it
+without a write-back.
+
 A written-back line is durable in its controller once its last beat has been sent. The controller must
 answer a fill request with data that includes every write beat to that line sent in an earlier cycle.
 
