@@ -8,6 +8,9 @@ import re
 import sys
 import tomllib
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import inserted_cells  # noqa: E402
+
 SRAMS_PER_SLICE = {"fakeram_256x128": 5, "fakeram_256x64": 1}
 SLICES = 8
 DEPTH_RANGE = (8, 32)
@@ -20,6 +23,11 @@ BUMP_LAYER = "M9"
 # 3% at 1.25 times the peak workload's power, shared by the slice and the top
 IR_DROP_PCT = 3.0
 IR_POWER_FACTOR = 1.25
+# Release 1.1: the top's own cells on the routed top, its SLVT share below release 1.0's (run 15b),
+# and the cells inserted on the request bus and the completion columns at most half of run 14's
+TOP_CELLS_MAX = 23000
+TOP_SLVT_PCT_BELOW = 14.37
+INSERTED_MAX = {"request bus": 5829 // 2, "completion columns": 3088 // 2}
 
 results = []
 
@@ -63,6 +71,36 @@ def check_macros(slice_netlist, top_netlist):
     total_cells = sum(top_cells.values()) + slices * sum(cells.values())
     print(f"NOTE targets:cells: slice {sum(cells.values())}, top {sum(top_cells.values())}, "
           f"whole design {total_cells} standard cells (fill, tap and decap cells are not in the netlists)")
+
+
+def check_top_cells(top_netlist):
+    if not readable(top_netlist, "top_cells") or not readable(top_netlist, "top_slvt"):
+        return
+    cells = {name: number for name, number in masters(top_netlist).items() if "_ASAP7_" in name}
+    total = sum(cells.values())
+    slvt = sum(number for name, number in cells.items() if name.endswith("_SL"))
+    record("PASS" if 0 < total <= TOP_CELLS_MAX else "FAIL", "top_cells",
+           f"{total} standard cells of the top's own (at most {TOP_CELLS_MAX})")
+    share = 100.0 * slvt / total if total else 100.0
+    record("PASS" if share < TOP_SLVT_PCT_BELOW else "FAIL", "top_slvt",
+           f"{slvt} SLVT cells, {share:.2f}% of the top's own (below {TOP_SLVT_PCT_BELOW}%)")
+
+
+def check_inserted(top_def, limits):
+    if not readable(top_def, "inserted"):
+        return
+    try:
+        table, _, unknown = inserted_cells.count(top_def)
+    except (OSError, ValueError) as error:
+        record("FAIL", "inserted", str(error))
+        return
+    if unknown:
+        record("FAIL", "inserted", f"{unknown} inserted cells without an input net")
+        return
+    found = {name: sum(table[kind][name] for kind in table) for name in limits}
+    over = [f"{name} {found[name]} (at most {limit})" for name, limit in limits.items() if found[name] > limit]
+    text = ", ".join(f"{name} {found[name]} (at most {limit})" for name, limit in limits.items())
+    record("FAIL" if over else "PASS", "inserted", f"cells inserted by the layout flow: {text}")
 
 
 def check_depth(package):
@@ -200,13 +238,22 @@ def main():
     parser.add_argument("--bumps", default="build/pac_top/results/asap7/pac_top/base/bump_sources.toml")
     parser.add_argument("--slice-report", default="build/signoff/pac_slice/report.json")
     parser.add_argument("--top-report", default="build/signoff/pac_top/report.json")
+    parser.add_argument("--top-def", default="build/pac_top/results/asap7/pac_top/base/6_final.def")
+    parser.add_argument("--inserted-max", action="append", default=[], metavar="CLASS=COUNT",
+                        help="another bound on a class of inserted cells")
     arguments = parser.parse_args()
+    limits = dict(INSERTED_MAX)
+    for bound in arguments.inserted_max:
+        name, _, value = bound.rpartition("=")
+        limits[name] = int(value)
 
     check_macros(arguments.slice_netlist, arguments.top_netlist)
     check_depth(arguments.package)
     check_ports(arguments.top_synth)
     check_bumps(arguments.bumps)
     check_ir(arguments.slice_report, arguments.top_report)
+    check_top_cells(arguments.top_netlist)
+    check_inserted(arguments.top_def, limits)
 
     failures = results.count("FAIL")
     print(f"targets: {len(results) - failures} passed, {failures} failed")

@@ -65,51 +65,45 @@ def read_def(path):
     return masters, nets, pins
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("def_file", help="routed DEF of the top")
-    parser.add_argument("--block", default="pac_slice", help="master of the hardened blocks")
-    arguments = parser.parse_args()
-
-    try:
-        masters, nets, pins = read_def(arguments.def_file)
-    except OSError as error:
-        print(f"FAIL inserted cells: {error}")
-        return 1
+def count(def_file, block="pac_slice"):
+    """Table of inserted cells {kind: {class: count}}, the other cells and the cells not followed."""
+    masters, nets, pins = read_def(def_file)
     if not masters or not nets:
-        print(f"FAIL inserted cells: no components or nets in {arguments.def_file}")
-        return 1
+        raise ValueError(f"no components or nets in {def_file}")
 
     def is_buffer(instance):
         return kind_of(instance) is not None and re.match(r"(BUF|HB|INV)", masters.get(instance, "")) is not None
 
-    def reach(net, seen):
+    def reach(start):
         """Logic pins, ports and block pins at the ends of a net, through inserted buffers."""
         ends = set()
-        if net in seen:
-            return ends
-        seen.add(net)
-        for instance, pin in nets.get(net, []):
-            if instance == "PIN":
-                ends.add(("port", pin))
-            elif masters.get(instance) == arguments.block:
-                ends.add(("block", pin))
-            elif is_buffer(instance):
-                for other_pin, other_net in pins[instance]:
-                    if other_pin != pin and other_pin in ("A", "Y"):
-                        ends |= reach(other_net, seen)
-            else:
-                ends.add(("cell", instance))
+        seen = set()
+        pending = [start]
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for instance, pin in nets.get(net, []):
+                if instance == "PIN":
+                    ends.add(("port", pin))
+                elif masters.get(instance) == block:
+                    ends.add(("block", pin))
+                elif is_buffer(instance):
+                    pending.extend(other_net for other_pin, other_net in pins[instance]
+                                   if other_pin != pin and other_pin in ("A", "Y"))
+                else:
+                    ends.add(("cell", instance))
         return ends
 
     def class_of(ends):
-        for name, port, block, spine in CLASSES:
+        for name, port, block_pins, spine in CLASSES:
             for what, text in ends:
                 if what == "port" and port and re.match(port, text):
                     return name
-                if what == "block" and block and re.match(block, text):
+                if what == "block" and block_pins and re.match(block_pins, text):
                     return name
-        for name, port, block, spine in CLASSES:
+        for name, port, block_pins, spine in CLASSES:
             for what, text in ends:
                 if what == "cell" and spine and re.match(spine, text):
                     return name
@@ -131,14 +125,29 @@ def main():
         if net is None:
             unknown += 1
             continue
-        ends = reach(net, set())
+        ends = reach(net)
         table[kind][class_of(ends)] += 1
+
+    logic = sum(1 for instance in masters if kind_of(instance) is None
+                and masters[instance] != block
+                and not re.match(r"(FILLER|DECAP|TAP)", masters[instance]))
+    return table, logic, unknown
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file", help="routed DEF of the top")
+    parser.add_argument("--block", default="pac_slice", help="master of the hardened blocks")
+    arguments = parser.parse_args()
+
+    try:
+        table, logic, unknown = count(arguments.def_file, arguments.block)
+    except (OSError, ValueError) as error:
+        print(f"FAIL inserted cells: {error}")
+        return 1
 
     classes = [name for name, *_ in CLASSES] + ["other spine logic", "clock"]
     kinds = sorted(table, key=lambda kind: [k for _, k in KINDS].index(kind))
-    logic = sum(1 for instance in masters if kind_of(instance) is None
-                and masters[instance] != arguments.block
-                and not re.match(r"(FILLER|DECAP|TAP)", masters[instance]))
     width = max(len(name) for name in classes)
     print(f"{'class':{width}s}  " + "  ".join(f"{kind:>22s}" for kind in kinds) + "  total")
     for name in classes:

@@ -167,3 +167,9 @@ reason = "read data, held while the acknowledge is high and taken once the synch
 scheme = "reset"
 from = ["rst_n"]
 reason = "the core reset pin, asserted asynchronously at the reset synchronizer and released on clk"
+
+# Release 1.1: the top's own power in the workload below release 1.0's 10.913 mW (run 15b's
+# analysis, repeated on a rebuild of release 1.0 in run 16)
+[[goal]]
+figure = "power_mw"
+max = 10.9

@@ -11,13 +11,29 @@ failed=0
 # Damaged copies of the netlists
 sed 's/\[319:0\] req_data/[318:0] req_data/' "$here/top.v" > "$work/top_narrow.v"
 grep -v 'u_slice7' "$here/top.v" > "$work/top_seven.v"
+sed 's/BUFx2_ASAP7_75t_R/BUFx2_ASAP7_75t_SL/' "$here/top.v" > "$work/top_slvt.v"
+{ grep -v '^endmodule' "$here/top.v"; for index in $(seq 23000); do echo "  BUFx2_ASAP7_75t_R u_extra$index ();"; done
+  echo endmodule; } > "$work/top_big.v"
 grep -v 'g_quarter\[3\]' "$here/slice.v" > "$work/slice_three_quarters.v"
+
+# A routed top with 3,000 setup buffers in a row on the request bus
+python3 - "$here/top.def" "$work/top_buffered.def" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+count = 3000
+cells = "".join(f"- rebuffer{1000 + index} BUFx2_ASAP7_75t_R + PLACED ( 2000 240000 ) N ;\n" for index in range(count))
+nets = "".join(f"- chain{index} ( rebuffer{1000 + index} Y ) ( rebuffer{1001 + index} A ) + USE SIGNAL ;\n"
+               for index in range(count - 1))
+text = text.replace("END COMPONENTS", cells + "END COMPONENTS")
+text = text.replace("- net1 ( rebuffer1 Y )", f"- chain_in ( rebuffer1 Y ) ( rebuffer1000 A ) + USE SIGNAL ;\n{nets}- net1 ( rebuffer{1000 + count - 1} Y )")
+open(sys.argv[2], "w").write(text)
+PY
 
 # case, expected exit, line that must appear, then the inputs that differ from the good set
 while read -r name status line changes; do
   declare -A input=([slice-netlist]=$here/slice.v [top-netlist]=$here/top.v [top-synth]=$here/top.v
     [package]=$here/pkg_depth_16.sv [bumps]=$here/bumps.toml
-    [slice-report]=$here/slice_report.json [top-report]=$here/top_report.json)
+    [slice-report]=$here/slice_report.json [top-report]=$here/top_report.json [top-def]=$here/top.def)
   for change in $changes; do
     [ "$change" = - ] || input[${change%%=*}]=$(eval echo "${change#*=}")
   done
@@ -35,7 +51,10 @@ while read -r name status line changes; do
   fi
   unset input
 done <<'CASES'
-good 0 targets:.5.passed,.0.failed -
+good 0 targets:.8.passed,.0.failed -
+buffered_request_bus 1 FAIL.targets:inserted:.*request.bus.3002 top-def=$work/top_buffered.def
+slvt_top 1 FAIL.targets:top_slvt:.10.SLVT top-netlist=$work/top_slvt.v
+big_top 1 FAIL.targets:top_cells:.23010 top-netlist=$work/top_big.v
 narrow_port 1 FAIL.targets:ports:.*req_data.319 top-synth=$work/top_narrow.v
 seven_slices 1 FAIL.targets:macros:.42.SRAMs top-netlist=$work/top_seven.v
 three_quarters 1 FAIL.targets:macros:.*4.fakeram_256x128 slice-netlist=$work/slice_three_quarters.v

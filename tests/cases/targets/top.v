@@ -44,4 +44,14 @@ module pac_top(req_data, cpl_data, ahb_hwdata, ahb_hrdata, mem0_fill_data, mem0_
   pac_slice u_slice5 ();
   pac_slice u_slice6 ();
   pac_slice u_slice7 ();
+  BUFx2_ASAP7_75t_R u_buffer0 ();
+  BUFx2_ASAP7_75t_R u_buffer1 ();
+  BUFx2_ASAP7_75t_R u_buffer2 ();
+  BUFx2_ASAP7_75t_R u_buffer3 ();
+  BUFx2_ASAP7_75t_R u_buffer4 ();
+  BUFx2_ASAP7_75t_R u_buffer5 ();
+  BUFx2_ASAP7_75t_R u_buffer6 ();
+  BUFx2_ASAP7_75t_R u_buffer7 ();
+  BUFx2_ASAP7_75t_R u_buffer8 ();
+  SDFHx1_ASAP7_75t_SL u_flop0 ();
 endmodule
