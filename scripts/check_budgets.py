@@ -68,6 +68,8 @@ def main():
                         help="pin prefixes outside the spine budgets, with commas")
     parser.add_argument("--out", default="build/checks/budgets")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--min-margin", type=float, default=50.0,
+                        help="margin in ps that each pin group keeps inside the slice's budget (release 1.1)")
     arguments = parser.parse_args()
 
     os.makedirs(arguments.out, exist_ok=True)
@@ -147,8 +149,9 @@ def main():
     for group, (margin, pin, kind, budget, relative) in sorted(worst.items(), key=lambda item: item[1][0]):
         # top needs: latest arrival (inputs) or latest time it can take the output, after the reference
         print(f"{group:14s} {kind:6s} {budget * 1000:7.0f} {relative * 1000:10.1f} {margin * 1000:8.1f}  {pin}")
-        failed += margin < 0
-    print(f"budgets: {'FAIL' if failed else 'PASS'}, {failed} of {len(worst)} pin groups over the slice's budget, "
+        failed += margin * 1000 < arguments.min_margin
+    print(f"budgets: {'FAIL' if failed else 'PASS'}, {failed} of {len(worst)} pin groups under "
+          f"{arguments.min_margin:.0f} ps inside the slice's budget, "
           f"worst margin {min(entry[0] for entry in worst.values()) * 1000:.1f} ps")
     return 1 if failed else 0
 

@@ -40,6 +40,9 @@ sed 's/-max 640 \[get_ports {in_mark/-max 400 [get_ports {in_mark/' constraints/
 grep -q -- "-max 400" "$work/tight.sdc" || { echo "budget cases: the request budget line was not found"; exit 1; }
 run tight_inputs 1 "budgets: FAIL" --slice-sdc "$work/tight.sdc"
 
+# The top as built, held to a margin that no pin group has
+run wide_margin 1 "budgets: FAIL" --min-margin 2000
+
 # A slice without its spef
 run no_parasitics 1 "FAIL budgets: no file" --slice-spef "$work/missing.spef"
 
