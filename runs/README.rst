@@ -33,6 +33,17 @@ Run  Level  Stage reached                WNS (ps)  TNS (ps)  Hold (ps)   Overflo
 15a  top    GDS (gate at 10 tracks)      +16.8     0         +15.4 (FF)  9 tracks   0 (router)  28,909 cells, die 587x503 um
 15b  slice  full sign-off, make signoff  +43.8     0         +1.35 (FF)  9 tracks   0 (deck)    43,100 cells, 55.39%, PASS
 15b  top    full sign-off, make signoff  +23.2     0         +14.1 (FF)  9 tracks   0 (deck)    28,909 cells, PASS
+16a  top    global route (column stage)  +9.6      0         --          289        not run     15,260 synthesized cells
+16b  top    global route (clock gates)   -45.9     --        --          83         not run     11,862 synthesized cells
+16d  top    global route (scan by gate)  -49.6     --        --          10         not run     6,092 hold buffers at GR
+16e  top    global route (slice clocks)  -2.2      -6.0      --          2          not run     3,522 hold buffers at GR
+16g  top    global route (hold padding)  -14.3     -309      +10.0 (FF)  4          not run     68 hold buffers at GR
+16k  top    global route (no region)     +6.7      0         -2.2 (FF)   603        not run     stopped at the gate
+16n  top    global route (density 0.40)  -0.2      --        -4.0 (FF)   60         not run     stopped at the gate
+16o  top    global route (fenced)        -46.6     --        -14.2 (FF)  1,828      not run     stopped at the gate
+16p  top    global route (GR keeps 15%)  +17.8     0         +8.1 (FF)   6          not run     stopped at the gate
+16r  top    GDS (GR keeps 5%)            +26.3     0         +5.9 (FF)   0          0 (router)  24,050 cells, sign-off slack
+                                                                                                +50.5 / +6.2 ps
 ===  =====  ===========================  ========  ========  ==========  =========  ==========  =============================
 
 Each decision is recorded beside this table (``rNN_*.rst``).
