@@ -120,6 +120,24 @@ Targets
      - Overview
      - sign-off ``size`` (at most 1.5 times the planned count) and ``levels``
      - ``synth_cells``, ``placed_cells``, ``all_levels_cells``
+   * - Release 1.1: the top's own cells at most 23,000 on the routed top, their SLVT share below
+       release 1.0's 14.37%
+     - Release 1.1
+     - ``scripts/check_targets.py`` on the top's final netlist
+     - items ``top_cells``, ``top_slvt``
+   * - Release 1.1: cells that the layout flow inserts on the request bus and the completion
+       columns at most half of run 14's (2,914 and 1,544)
+     - Release 1.1
+     - ``scripts/check_targets.py`` on the routed top's DEF (``scripts/inserted_cells.py``)
+     - item ``inserted``
+   * - Release 1.1: the top's own power in the workload below release 1.0's 10.913 mW
+     - Release 1.1
+     - sign-off ``goals`` on the top
+     - ``power_mw``
+   * - Release 1.1: each of the 20 spine pin groups at least 50 ps inside the slice's budget
+     - Release 1.1
+     - ``make check-budgets``
+     - ``budgets`` line
    * - DRC with no class of error beyond a stock block's
      - Verification and sign-off
      - sign-off ``drc``

@@ -140,6 +140,31 @@ in_word 265.5, log_rd_word 296.8, in_mark 297.9, release_held 298.4, drained 316
 339.1, in_operand 364.8, in_line 373.0, log_rd_valid 380.0, in_opcode 422.2, out_ready 427.5,
 in_size 468.7, log_rd_data 541.2.
 
+Surviving mutants
+-----------------
+
+Release 1.0's ``make signoff`` left three survivors. The extra bench ``tests/bench/pac_extra_tb.sv``
+answers them as follows (each check run on a hand-made copy of the mutant, then on the RTL).
+
+* ``pac_slice_directory.sv`` line 103, ``read_dirty`` stuck at 1: caught. The bench requires an
+  atomic to a line, accepted after that line's previous write-back, before each write-back; on the
+  mutant ``evict_clean`` reports "slice 0 line 00010010 written back with no atomic to it since
+  its last write-back", and both random seeds fail alike.
+* Line 104, ``read_dirty_old`` stuck at 1: not caught, and no test at the ports can catch it. The
+  term is read only when a drain job is in its lookup, for the slot that the drain's scan picked
+  because it holds closed-epoch data; the scan slot is registered the cycle before, directory
+  writes land at the end of even cycles, the engine is busy with this job, a dirty mark never
+  clears ``dirty_old`` and the epoch cannot flip while draining. A scratch assertion that the
+  lookup always sees the term high held over all 12 locked runs and the new ones (about 5,900
+  drain lookups), and fired when inverted. The bench's ``drain_epoch`` run, a flush with one line
+  dirty only in the new epoch and one clean line, catches a scan that takes new-epoch lines.
+* ``pac_top_regfile.sv`` line 126: the mutant is the case match of state IDLE, inverted in the
+  logic of ``log_select``. A write taken in IDLE is then taken again with the same data in the
+  first ACK cycle, because the request stays seen for three or more core cycles, and nothing can
+  read LOG_SEL before the handshake ends. It differs only for a request seen for a single core
+  cycle, which needs a write cut off by ``hresetn`` at other clock ratios, where the
+  specification allows either result. Not caught.
+
 Missed and unchecked
 --------------------
 
