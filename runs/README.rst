@@ -44,6 +44,9 @@ Run  Level  Stage reached                WNS (ps)  TNS (ps)  Hold (ps)   Overflo
 16p  top    global route (GR keeps 15%)  +17.8     0         +8.1 (FF)   6          not run     stopped at the gate
 16r  top    GDS (GR keeps 5%)            +26.3     0         +5.9 (FF)   0          0 (router)  24,050 cells, sign-off slack
                                                                                                 +50.5 / +6.2 ps
+17   slice  full sign-off, make signoff  +43.8     0         +1.35 (FF)  9 tracks   0 (deck)    43,100 cells, OPEN (coverage, mutants)
+17   top    full sign-off, make signoff  +50.5     0         +6.2 (FF)   0          0 (deck)    24,050 cells, FAIL (own-power goal
+                                                                                                as then set), OPEN otherwise
 ===  =====  ===========================  ========  ========  ==========  =========  ==========  =============================
 
 Each decision is recorded beside this table (``rNN_*.rst``).

@@ -1,6 +1,161 @@
 Sign-off excerpts
 =================
 
+Short excerpts of the reports of run 17: ``make signoff`` in one call on a clean checkout of
+commit f093057 (release 1.1's layouts), with ``build/`` a link to an empty folder under
+``/var/cache`` (144.9 minutes in all), copied from its log. Notes of the checks are left out. The
+top's goals failed on the own-power goal as it then read (``power_mw`` with the slices); the
+goal has since been corrected (``README.rst``, section Status). Run 15b's excerpts (release 1.0)
+follow.
+
+Slice, run 17 (``signoff run -j 14 --record signoff/pac_slice.toml``)
+---------------------------------------------------------------------
+
+::
+
+    signoff 1.6d: pac_slice (block, asap7); logs in /var/cache/pac-rel2/signoff/pac_slice
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 58 s
+    PASS  size         2 of 2 items passed, 66 s
+    PASS  structure    6 of 6 items passed, 76 s
+    PASS  design       14 of 14 items passed, 99 s
+    PASS  grid         7 of 7 items passed, 113 s
+    PASS  crossings    2 of 2 items passed, 194 s
+    PASS  bench        15 of 15 items passed, 215 s
+    PASS  equiv        6 of 6 items passed, 217 s
+    PASS  parasitics   3 of 3 items passed, 310 s
+    PASS  electrical   13 of 13 items passed, 310 s
+    PASS  macros       11 of 11 items passed, 319 s
+    PASS  corners      11 of 11 items passed, 320 s
+    PASS  slack        36 of 36 items passed, 321 s
+    OPEN  coverage     1 of 2 items passed, 342 s
+            error run: run test=reset_core,seed=3 of pac_tb does not pass: BENCH FAIL 1 errors, last: see the first ERROR lines above, after: ERROR cycle 28885: flush_ack not seen 20000 cycles after flush
+    PASS  rtl          6 of 6 items passed, 346 s
+    PASS  lvs          7 of 7 items passed, 367 s
+    PASS  routing      6 of 6 items passed, 674 s
+    OPEN  mutants      0 of 1 items passed, 753 s
+            error run: with no mutant on, run test=held_order of pac_extra_tb does not pass on the RTL as Yosys reads it: BENCH FAIL 1 errors, see the first ERROR lines above, after: ERROR cycle 379: tag 
+    PASS  drc          3 of 3 items passed, 889 s
+    PASS  exceptions   3 of 3 items passed, 1087 s
+    PASS  constrained  19 of 19 items passed, 1088 s
+    PASS  clocks       10 of 10 items passed, 1089 s
+    PASS  sdc          20 of 20 items passed, 1090 s
+    PASS  gatesim      24 of 24 items passed, 1644 s
+    PASS  power        3 of 3 items passed, 1720 s
+    PASS  ir           2 of 2 items passed, 1902 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    figures: bench_req_stall_cycles=0 bench_workload_start_ns=521.6 bench_workload_end_ns=2742.5 bench_flush_stall_cycles=0 bench_hit_latency=11 bench_same_line_interval=2 synth_cells=34507 die_area_um2=3
+    SIGNOFF OPEN pac_slice (not signed off): 26 passed; open: coverage, mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Top, run 17 (``signoff run -j 14 --record signoff/pac_top.toml``)
+-----------------------------------------------------------------
+
+::
+
+    signoff 1.6d: pac_top (block, asap7); logs in /var/cache/pac-rel2/signoff/pac_top
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 48 s
+    PASS  size         2 of 2 items passed, 52 s
+    PASS  structure    7 of 7 items passed, 58 s
+    PASS  design       14 of 14 items passed, 66 s
+    PASS  crossings    6 of 6 items passed, 102 s
+    PASS  equiv        6 of 6 items passed, 152 s
+    PASS  rtl          6 of 6 items passed, 156 s
+    PASS  parasitics   3 of 3 items passed, 158 s
+    PASS  electrical   13 of 13 items passed, 159 s
+    PASS  slack        42 of 42 items passed, 160 s
+    PASS  corners      11 of 11 items passed, 160 s
+    PASS  grid         7 of 7 items passed, 214 s
+    PASS  bench        16 of 16 items passed, 253 s
+    OPEN  coverage     1 of 2 items passed, 269 s
+            error run: run test=reset_core,seed=3 of pac_tb does not pass: BENCH FAIL 1 errors, last: see the first ERROR lines above, after: ERROR cycle 28885: flush_ack not seen 20000 cycles after flush
+    PASS  macros       7 of 7 items passed, 281 s
+    PASS  gatesim      24 of 24 items passed, 339 s
+    PASS  routing      6 of 6 items passed, 631 s
+    PASS  power        4 of 4 items passed, 761 s
+    PASS  ir           2 of 2 items passed, 1088 s
+    OPEN  mutants      0 of 1 items passed, 1140 s
+            error run: with no mutant on, run test=held_order of pac_extra_tb does not pass on the RTL as Yosys reads it: BENCH FAIL 1 errors, see the first ERROR lines above, after: ERROR cycle 379: tag 
+    PASS  exceptions   3 of 3 items passed, 1354 s
+    PASS  clocks       16 of 16 items passed, 1354 s
+    PASS  constrained  19 of 19 items passed, 1356 s
+    PASS  sdc          21 of 21 items passed, 1388 s
+    PASS  lvs          7 of 7 items passed, 1521 s
+    PASS  drc          3 of 3 items passed, 4366 s
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail pac_slice: build/signoff/pac_slice/report.json says OPEN [open: listed at the block's level]
+    FAIL  goals        4 of 5 items passed, 0 s
+            fail power_mw: 193.74 (at most 10.9)
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    figures: bench_req_stall_cycles=0 bench_workload_start_ns=521.6 bench_workload_end_ns=2742.5 bench_flush_stall_cycles=0 bench_hit_latency=11 bench_same_line_interval=2 synth_cells=11854 die_area_um2=2
+    SIGNOFF FAIL pac_top (not signed off): 26 passed; failed: goals; open: coverage, mutants, levels; not applicable: frozen, antenna, faults, record
+
+Own checks of run 17 (lines of their verdicts)
+----------------------------------------------
+
+::
+
+    SCAN SHIFT PASS: 4 chains, 2 x 7854 cycles at a 10.0 ns period around one capture
+    SCAN SHIFT PASS: 35 chains, 2 x 7854 cycles at a 10.0 ns period around one capture
+    slvt: 2 passed, 0 failed
+    sram power: 8 passed, 0 failed (build/signoff/pac_slice/power/instances.tsv)
+    PASS flat:func/SS: setup 0.051250 ns, hold 0.025192 ns (build/checks/flat_timing/pac_top/func_SS/sta.log, 474 s)
+    PASS flat:func/FF: setup 0.226613 ns, hold 0.005590 ns (build/checks/flat_timing/pac_top/func_FF/sta.log, 482 s)
+    PASS flat:shift/SS: setup 0.455162 ns, hold 0.025192 ns (build/checks/flat_timing/pac_top/shift_SS/sta.log, 493 s)
+    PASS flat:shift/FF: setup 0.788082 ns, hold 0.005590 ns (build/checks/flat_timing/pac_top/shift_FF/sta.log, 542 s)
+    flat timing pac_top: 4 passed, 0 failed
+    budgets: PASS, 0 of 20 pin groups under 50 ps inside the slice's budget, worst margin 99.0 ps
+    PASS targets:macros: 48 SRAMs in 8 slices of 5 fakeram_256x128, 1 fakeram_256x64
+    PASS targets:fwd_depth: FWD_DEPTH 8 (from 8 to 32)
+    PASS targets:ports: 36 of 36 link ports at their widths
+    PASS targets:bumps: 120 bumps (60 VDD) in 12 columns and 10 rows at 50 um; VDD and VSS alternate; 12 edge pads with part of their feed points, not measured
+    PASS targets:ir_drop: (0.159% slice + 1.192% top) x 1.25 = 1.689% at 1.25 times the workload's power (at most 3%)
+    FAIL targets:top_cells: 24050 standard cells of the top's own (at most 23000)
+    PASS targets:top_slvt: 1009 SLVT cells, 4.20% of the top's own (below 14.37%)
+    FAIL targets:inserted: cells inserted by the layout flow: request bus 2041 (at most 2914), completion columns 2040 (at most 1544)
+    targets: 6 passed, 2 failed
+
+Budget check, run 17 (``make check-budgets``)
+---------------------------------------------
+
+::
+
+    pin group      kind    budget  top needs   margin  worst pin
+    out_valid      output     790      385.0     99.0  u_slice2/out_valid
+    in_ready       output     700      510.3    134.3  u_slice3/in_ready
+    out_data       output     600      630.2    154.2  u_slice5/out_data[121]
+    in_bad         input      640      482.4    157.6  u_slice3/in_bad
+    log_rd_done    output     820      423.2    167.2  u_slice4/log_rd_done
+    log_rd_index   input      640      453.0    187.0  u_slice0/log_rd_index[3]
+    in_valid       input      600      355.2    244.8  u_slice0/in_valid
+    in_word        input      640      374.5    265.5  u_slice0/in_word[2]
+    log_rd_word    input      640      343.2    296.8  u_slice3/log_rd_word[0]
+    in_mark        input      640      342.1    297.9  u_slice4/in_mark
+    release_held   input      640      341.6    298.4  u_slice0/release_held
+    drained        output     790      602.7    316.7  u_slice0/drained
+    in_tag         input      640      300.9    339.1  u_slice3/in_tag[9]
+    in_operand     input      640      275.2    364.8  u_slice1/in_operand[142]
+    in_line        input      640      267.0    373.0  u_slice3/in_line[0]
+    log_rd_valid   input      640      260.0    380.0  u_slice0/log_rd_valid
+    in_opcode      input      640      217.8    422.2  u_slice1/in_opcode[0]
+    out_ready      input      600      172.5    427.5  u_slice3/out_ready
+    in_size        input      640      171.3    468.7  u_slice7/in_size[0]
+    log_rd_data    output     820      797.2    541.2  u_slice0/log_rd_data[9]
+    budgets: PASS, 0 of 20 pin groups under 50 ps inside the slice's budget, worst margin 99.0 ps
+
+Release 1.0 (run 15b)
+=====================
+
 Short excerpts of the reports of run 15b: ``make signoff`` in one call on a clean checkout of
 commit ebc1d1f, with ``build/`` a link to an empty folder under ``/var/cache`` (172.9 minutes in
 all), copied from its log. The logs' folders are those of that checkout's build. The slice's
