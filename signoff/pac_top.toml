@@ -168,8 +168,9 @@ scheme = "reset"
 from = ["rst_n"]
 reason = "the core reset pin, asserted asynchronously at the reset synchronizer and released on clk"
 
-# Release 1.1: the top's own power in the workload below release 1.0's 10.913 mW (run 15b's
-# analysis, repeated on a rebuild of release 1.0 in run 16)
+# Release 1.1: the top's own power in the workload below release 1.0's 10.913 mW. power_mw holds
+# the slices too once their own run has passed or is open (run 17), so their share comes off.
 [[goal]]
-figure = "power_mw"
+figure = "top_own_power_mw"
+value = "power_mw - macro_power_mw"
 max = 10.9
