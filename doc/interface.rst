@@ -119,8 +119,9 @@ A request is malformed when its opcode is 3, its size is 3, it is a 128-bit Fetc
 address is not aligned to its size (``addr[1:0]``, ``addr[2:0]`` or ``addr[3:0]`` not zero for 32, 64
 or 128 bits). A malformed request does not access memory and writes no log entry. Its completion has
 status UR, data 0, ``cas_match`` 0, and the tag and size field as received. It goes to the slice
-that its address bits 8 to 6 select and takes an issue slot there, so its completion is ordered among
-that slice's completions like an atomic, and it is held during a flush like an atomic of its epoch.
+that its address bits 8 to 6 select and takes an issue slot there, and it is held during a flush like
+an atomic of its epoch. It does not wait for parked atomics of its slot, so the slot order below
+covers well-formed atomics only.
 
 Completion link
 ===============
@@ -135,10 +136,13 @@ Bits           Field
 [149]          ``cas_match``: 1 when a CAS found *old* equal to the compare value
 =============  ===========================================================================
 
-Completions of different slices may come in any order. Within a slice they leave in the order in which
-the atomics executed. Atomics to one slot (and therefore to one line or one quarter) execute in
-arrival order, while the order across slots is free. The block does not interpret tags. A tag that
-is reused gets one completion per request.
+Completions of different slices may come in any order. Within a slice, a completion leaves after every
+completion of its slot that executed before it, whatever the epochs of the two atomics and however many
+flushes lie between them. Atomics to one slot (and therefore to one line or one quarter) execute in
+arrival order, so the well-formed atomics of one slot complete in the order in which they were
+transferred on the request link. The slot is given by address bits 16 to 9 within the slice. The order
+across slots is free, and during a flush an old-epoch completion passes held completions of other
+slots. The block does not interpret tags. A tag that is reused gets one completion per request.
 
 The latency of a request is counted in ``clk`` edges, from the edge at which it is transferred on the
 request link to the first edge at which ``cpl_valid`` is high with its completion. An isolated hit, with
@@ -166,6 +170,11 @@ No completion of a new-epoch request, malformed ones included, appears on ``cpl_
 ``flush_ack`` has risen. Old-epoch completions are never held. Whether the last of them leaves before
 or after ``flush_ack`` rises is free. A flush needs the completion link to drain, so a host that holds
 ``cpl_ready`` low can stall it.
+
+Every completion that a flush held leaves within 600 cycles after ``flush_ack`` rises, counting only
+cycles in which ``cpl_ready`` is high. No completion waits for a flush that was not requested. A new
+flush may start while the previous flush's held completions are still leaving. Its new-epoch requests
+then wait in their slice until those have left, so ``req_ready`` can fall for a while.
 
 The block passes each slice its flush marker through the slice's column register and reads each
 slice's ``drained`` through one as well, so a flush takes two ``clk`` cycles longer in the block than
@@ -388,6 +397,9 @@ Where requests meet
      - Each slice holds up to 64 completions. The next new-epoch request to that slice waits at its
        ingress head, and ``req_ready`` falls when the top can no longer pass requests on. The request
        link is in order, so requests to other slices wait too. Old-epoch requests are never blocked.
+   * - Flush while the last flush's held completions are still leaving
+     - The slice takes the new marker only once they have all left, so none of them is passed by a
+       later completion of its slot. Requests behind the marker wait in the meantime.
    * - Completions against a full output
      - While ``cpl_ready`` is low the slices stop issuing once their buffers fill, and ``req_ready``
        falls in turn. No completion is dropped.
