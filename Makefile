@@ -235,11 +235,13 @@ OWN_CHECKS = check-floorplan check-m6-bands check-top-floorplan check-sram-clock
 	scan-sim-pac_slice scan-sim-pac_top check-slvt check-sram-power flat-timing check-budgets check-targets
 
 SIGNOFF_CORES ?= 14
+# SIGNOFF_FLAGS=--release applies the release bars, under which nothing may be open
+SIGNOFF_FLAGS ?=
 
 signoff: views-pac_slice views-pac_top
 	status=0; \
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) --record signoff/pac_slice.toml || status=1; \
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) --record signoff/pac_top.toml || status=1; \
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) --record $(SIGNOFF_FLAGS) signoff/pac_slice.toml || status=1; \
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) --record $(SIGNOFF_FLAGS) signoff/pac_top.toml || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; done; \
 	exit $$status

@@ -30,9 +30,23 @@ TOP_SLVT_PCT_BELOW = 14.37
 INSERTED_MAX = {"request bus": 5829 // 2, "completion columns": 3088 // 2}
 
 results = []
+pending = {}
+
+
+def read_pending(path):
+    """Rows of the pending list with a targets:ITEM key, as sign-off keeps its own open items."""
+    if not path:
+        return
+    for line in open(path):
+        key, _, reason = line.strip().partition(" ")
+        if key.startswith("targets:"):
+            pending[key.split(":", 1)[1]] = {"reason": reason.strip(), "failed": False}
 
 
 def record(verdict, item, text):
+    if verdict == "FAIL" and item in pending:
+        pending[item]["failed"] = True
+        verdict = "OPEN"
     results.append(verdict)
     print(f"{verdict} targets:{item}: {text}")
 
@@ -241,7 +255,10 @@ def main():
     parser.add_argument("--top-def", default="build/pac_top/results/asap7/pac_top/base/6_final.def")
     parser.add_argument("--inserted-max", action="append", default=[], metavar="CLASS=COUNT",
                         help="another bound on a class of inserted cells")
+    parser.add_argument("--pending", default="signoff/pending",
+                        help="open items: a failing item with a targets:ITEM row is open, not failed")
     arguments = parser.parse_args()
+    read_pending(arguments.pending)
     limits = dict(INSERTED_MAX)
     for bound in arguments.inserted_max:
         name, _, value = bound.rpartition("=")
@@ -255,8 +272,16 @@ def main():
     check_top_cells(arguments.top_netlist)
     check_inserted(arguments.top_def, limits)
 
+    # A pending row under which nothing fails must go
+    for item, row in pending.items():
+        if not row["failed"]:
+            results.append("FAIL")
+            print(f"FAIL targets:{item}: listed as pending, but it does not fail")
+        else:
+            print(f"open targets:{item}: {row['reason']}")
     failures = results.count("FAIL")
-    print(f"targets: {len(results) - failures} passed, {failures} failed")
+    opened = results.count("OPEN")
+    print(f"targets: {len(results) - failures - opened} passed, {opened} open, {failures} failed")
     return 1 if failures else 0
 
 

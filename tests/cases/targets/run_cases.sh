@@ -16,6 +16,9 @@ sed 's/BUFx2_ASAP7_75t_R/BUFx2_ASAP7_75t_SL/' "$here/top.v" > "$work/top_slvt.v"
   echo endmodule; } > "$work/top_big.v"
 grep -v 'g_quarter\[3\]' "$here/slice.v" > "$work/slice_three_quarters.v"
 
+# A pending list that holds the own-cell target open
+echo "targets:top_cells  open in this case" > "$work/pending_top_cells"
+
 # A routed top with 3,000 setup buffers in a row on the request bus
 python3 - "$here/top.def" "$work/top_buffered.def" <<'PY'
 import re, sys
@@ -33,7 +36,8 @@ PY
 while read -r name status line changes; do
   declare -A input=([slice-netlist]=$here/slice.v [top-netlist]=$here/top.v [top-synth]=$here/top.v
     [package]=$here/pkg_depth_16.sv [bumps]=$here/bumps.toml
-    [slice-report]=$here/slice_report.json [top-report]=$here/top_report.json [top-def]=$here/top.def)
+    [slice-report]=$here/slice_report.json [top-report]=$here/top_report.json [top-def]=$here/top.def
+    [pending]=/dev/null)
   for change in $changes; do
     [ "$change" = - ] || input[${change%%=*}]=$(eval echo "${change#*=}")
   done
@@ -51,7 +55,9 @@ while read -r name status line changes; do
   fi
   unset input
 done <<'CASES'
-good 0 targets:.8.passed,.0.failed -
+good 0 targets:.8.passed,.0.open,.0.failed -
+big_top_pending 0 OPEN.targets:top_cells:.23010 top-netlist=$work/top_big.v pending=$work/pending_top_cells
+pending_but_met 1 FAIL.targets:top_cells:.listed.as.pending pending=$work/pending_top_cells
 buffered_request_bus 1 FAIL.targets:inserted:.*request.bus.3002 top-def=$work/top_buffered.def
 slvt_top 1 FAIL.targets:top_slvt:.10.SLVT top-netlist=$work/top_slvt.v
 big_top 1 FAIL.targets:top_cells:.23010 top-netlist=$work/top_big.v
