@@ -167,14 +167,17 @@ later belongs to the new epoch. The epoch number counts these advances from the 
 * all eight controllers have acknowledged their own flush.
 
 No completion of a new-epoch request, malformed ones included, appears on ``cpl_valid`` before
-``flush_ack`` has risen. Old-epoch completions are never held. Whether the last of them leaves before
-or after ``flush_ack`` rises is free. A flush needs the completion link to drain, so a host that holds
+``flush_ack`` has risen. A flush never holds back a completion of the epoch it closes, though such a
+completion still queues behind the previous flush's held completions. Whether the last of them leaves
+before or after ``flush_ack`` rises is free. A flush needs the completion link to drain, so a host that holds
 ``cpl_ready`` low can stall it.
 
-Every completion that a flush held leaves within 600 cycles after ``flush_ack`` rises, counting only
-cycles in which ``cpl_ready`` is high. No completion waits for a flush that was not requested. A new
-flush may start while the previous flush's held completions are still leaving. Its new-epoch requests
-then wait in their slice until those have left, so ``req_ready`` can fall for a while.
+A new-epoch request transferred before ``flush_ack`` rises completes within 700 cycles after
+``flush_ack`` rises or, for a miss, after the last fill beat of its line, whichever is later, counting
+only cycles in which ``cpl_ready`` is high (at ``FWD_DEPTH`` = 8). No completion waits for a flush that
+was not requested. A new flush may start while the previous flush's held completions are still
+leaving. Its new-epoch requests then wait until those have left, so ``req_ready`` can fall for up to
+about 700 cycles.
 
 The block passes each slice its flush marker through the slice's column register and reads each
 slice's ``drained`` through one as well, so a flush takes two ``clk`` cycles longer in the block than
@@ -396,10 +399,13 @@ Where requests meet
    * - Held completion against a full held queue
      - Each slice holds up to 64 completions. The next new-epoch request to that slice waits at its
        ingress head, and ``req_ready`` falls when the top can no longer pass requests on. The request
-       link is in order, so requests to other slices wait too. Old-epoch requests are never blocked.
+       link is in order, so requests to other slices wait too. Requests of the epoch that the
+       pending flush closes are never blocked. Between a release and the next flush, requests also
+       wait for a held place while the last flush's held completions are still being rebuilt.
    * - Flush while the last flush's held completions are still leaving
-     - The slice takes the new marker only once they have all left, so none of them is passed by a
-       later completion of its slot. Requests behind the marker wait in the meantime.
+     - The slice takes the new marker only once all of them have been rebuilt into its output queue,
+       so none of them is passed by a later completion of its slot. Requests behind the marker wait
+       in the meantime, in the slice and in the port, so requests to other slices can wait too.
    * - Completions against a full output
      - While ``cpl_ready`` is low the slices stop issuing once their buffers fill, and ``req_ready``
        falls in turn. No completion is dropped.
@@ -489,7 +495,7 @@ On a power failure, hold-up power must keep the block, both clocks and the contr
 the following steps:
 
 #. The host stops offering requests and keeps ``cpl_ready`` high.
-#. If a flush is pending, the host completes its handshake.
+#. If a flush handshake is in progress (``flush_req`` or ``flush_ack`` high), the host completes it.
 #. The host raises ``flush_req``, waits for ``flush_ack``, lowers ``flush_req`` and waits for
    ``flush_ack`` to fall. Every atomic that was accepted is now in the media.
 #. If wanted, the host reads the undo log through the AHB-Lite registers.
