@@ -195,7 +195,6 @@ module pac_slice
   logic [1:0]                 complete_lane;
   logic                       complete_match;
   logic [LOG_INDEX_WIDTH-1:0] complete_log_index;
-  logic                       complete_epoch;
 
   assign old_busy = table_old_busy || execute_old_busy;
 
@@ -416,8 +415,7 @@ module pac_slice
     .complete_size       (complete_size),
     .complete_lane       (complete_lane),
     .complete_match      (complete_match),
-    .complete_log_index  (complete_log_index),
-    .complete_epoch      (complete_epoch)
+    .complete_log_index  (complete_log_index)
   );
 
   pac_slice_write_buffer u_write_buffer (
@@ -519,7 +517,6 @@ module pac_slice
     .port_rst_n        (port_reset_n),
     .scan_en           (scan_en),
     .even              (even),
-    .current_epoch     (current_epoch),
     .pending           (pending),
     .reserve_out       (reserve_out),
     .reserve_held      (reserve_held),
@@ -535,7 +532,6 @@ module pac_slice
     .complete_lane     (complete_lane),
     .complete_match    (complete_match),
     .complete_log_index(complete_log_index),
-    .complete_epoch    (complete_epoch),
     .rebuild_request   (rebuild_request),
     .rebuild_index     (rebuild_index),
     .rebuild_grant     (rebuild_grant),
@@ -544,5 +540,43 @@ module pac_slice
     .out_ready         (out_ready),
     .out_data          (out_data)
   );
+
+  // Held entries read their old value back from the undo log at release. Between an entry's own log write
+  // and its rebuild the log takes at most the 63 held atomics queued behind it and the previous-epoch
+  // replays of the in-flight table, so the entry is never overwritten.
+  localparam int LOG_WRITES_BEHIND_HELD = HELD_DEPTH - 1 + FWD_DEPTH;
+
+  bit          log_checks_on = 1'b0;
+  int unsigned log_writes = 0;
+  int unsigned held_written [HELD_DEPTH];
+  bit          held_malformed [HELD_DEPTH];
+  int unsigned held_pushes = 0;
+  int unsigned held_pops = 0;
+  int unsigned writes_since;
+
+  always @(posedge clk) begin
+    log_checks_on <= log_checks_on || port_reset_n === 1'b0;
+    if (reset_n !== 1'b1) begin
+      held_pushes <= 0;
+      held_pops <= 0;
+    end else begin
+      if (log_write) begin
+        log_writes <= log_writes + 1;
+      end
+      if (complete && complete_held) begin
+        writes_since = 32'(LOG_INDEX_WIDTH'(log_pointer - complete_log_index - 1'b1));
+        held_written[held_pushes % HELD_DEPTH] <= log_writes - writes_since;
+        held_malformed[held_pushes % HELD_DEPTH] <= complete_bad;
+        held_pushes <= held_pushes + 1;
+      end
+      if (rebuild_grant) begin
+        held_pops <= held_pops + 1;
+      end
+    end
+  end
+
+  held_log_kept : assert property (@(posedge clk) disable iff (port_reset_n !== 1'b1 || !log_checks_on)
+    !rebuild_grant || held_malformed[held_pops % HELD_DEPTH]
+    || (log_writes - held_written[held_pops % HELD_DEPTH] <= LOG_WRITES_BEHIND_HELD));
 
 endmodule

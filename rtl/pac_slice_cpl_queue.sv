@@ -1,7 +1,7 @@
 // Completions leave the slice through a three-deep output queue whose head drives the completion port.
 // While a flush is open, completions of the new epoch are held as compact entries and rebuilt from the undo
 // log's old value once the flush completes; later completions of that epoch queue behind them to keep their
-// order. Issue reserves room in one queue or the other, so no completion is ever dropped.
+// order. Issue takes no marker until the queue is empty, so every held entry belongs to the current epoch. Issue reserves room in one queue or the other, so no completion is ever dropped.
 module pac_slice_cpl_queue
   import pac_pkg::*;
 (
@@ -10,7 +10,6 @@ module pac_slice_cpl_queue
   input  logic                       port_rst_n,
   input  logic                       scan_en,
   input  logic                       even,
-  input  logic                       current_epoch,
   input  logic                       pending,
 
   input  logic                       reserve_out,
@@ -28,7 +27,6 @@ module pac_slice_cpl_queue
   input  logic [1:0]                 complete_lane,
   input  logic                       complete_match,
   input  logic [LOG_INDEX_WIDTH-1:0] complete_log_index,
-  input  logic                       complete_epoch,
 
   output logic                       rebuild_request,
   output logic [LOG_INDEX_WIDTH-1:0] rebuild_index,
@@ -49,7 +47,6 @@ module pac_slice_cpl_queue
   logic [1:0]                    held_lane      [HELD_DEPTH];
   logic                          held_match     [HELD_DEPTH];
   logic [LOG_INDEX_WIDTH-1:0]    held_log_index [HELD_DEPTH];
-  logic                          held_epoch     [HELD_DEPTH];
   logic                          held_bad       [HELD_DEPTH];
 
   logic [HELD_POINTER_WIDTH-1:0] held_head;
@@ -78,7 +75,6 @@ module pac_slice_cpl_queue
     logic [1:0]                 lane;
     logic                       match;
     logic [LOG_INDEX_WIDTH-1:0] log_index;
-    logic                       epoch;
     logic                       bad;
 
     always_ff @(posedge entry_clk) begin
@@ -87,7 +83,6 @@ module pac_slice_cpl_queue
       lane <= complete_lane;
       match <= complete_match;
       log_index <= complete_log_index;
-      epoch <= complete_epoch;
       bad <= complete_bad;
     end
 
@@ -96,7 +91,6 @@ module pac_slice_cpl_queue
     assign held_lane[index] = lane;
     assign held_match[index] = match;
     assign held_log_index[index] = log_index;
-    assign held_epoch[index] = epoch;
     assign held_bad[index] = bad;
   end
 
@@ -128,7 +122,6 @@ module pac_slice_cpl_queue
   logic [1:0]                 head_lane;
   logic                       head_match;
   logic [LOG_INDEX_WIDTH-1:0] head_log_index;
-  logic                       head_epoch;
   logic                       head_bad;
   logic                       rebuilding;
   logic [REQ_TAG_WIDTH-1:0]   rebuild_tag;
@@ -157,14 +150,12 @@ module pac_slice_cpl_queue
       head_lane <= held_lane[held_head];
       head_match <= held_match[held_head];
       head_log_index <= held_log_index[held_head];
-      head_epoch <= held_epoch[held_head];
       head_bad <= held_bad[held_head];
     end
   end
 
-  // Entries of the open epoch wait for the flush to complete; the rest go in order.
-  assign rebuild_request = head_loaded && !(pending && (head_epoch == current_epoch))
-                        && (out_used != 3'(OUT_DEPTH));
+  // held entries wait for the open flush to complete
+  assign rebuild_request = head_loaded && !pending && (out_used != 3'(OUT_DEPTH));
   assign rebuild_index = head_log_index;
   assign held_pop = rebuild_grant;
 

@@ -48,8 +48,7 @@ module pac_slice_execute
   output logic [1:0]                 complete_size,
   output logic [1:0]                 complete_lane,
   output logic                       complete_match,
-  output logic [LOG_INDEX_WIDTH-1:0] complete_log_index,
-  output logic                       complete_epoch
+  output logic [LOG_INDEX_WIDTH-1:0] complete_log_index
 );
 
   // stage one: read and execute
@@ -78,7 +77,6 @@ module pac_slice_execute
   logic [REQ_TAG_WIDTH-1:0]   second_tag;
   logic [QUARTER_WIDTH-1:0]   second_result;
   logic                       second_match;
-  logic                       second_epoch;
   logic                       second_held;
   logic [LOG_INDEX_WIDTH-1:0] second_log_index;
   logic                       second_clk;
@@ -241,7 +239,6 @@ module pac_slice_execute
     second_tag <= first_tag;
     second_result <= result;
     second_match <= first_cas_match;
-    second_epoch <= first_epoch;
     second_held <= first_held;
     second_log_index <= log_pointer;
   end
@@ -275,7 +272,6 @@ module pac_slice_execute
   assign complete_lane = second_lane;
   assign complete_match = second_match;
   assign complete_log_index = second_log_index;
-  assign complete_epoch = second_epoch;
 
   // An atomic of the closed epoch counts until its dirty mark shows in the registered directory scan.
   assign old_busy = stage_atomic && (first_epoch != current_epoch);

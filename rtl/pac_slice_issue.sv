@@ -185,7 +185,10 @@ module pac_slice_issue
 
   assign issue_hit = decide && atomic && candidate_hit && !candidate_blocked && !engine_hold && credit;
   assign issue_bad = decide && candidate_bad && credit;
-  assign take_marker = decide && candidate_mark;
+  // A marker waits at the head until the last flush's held completions have all left. The held queue then
+  // only ever holds completions of the current epoch, and none of an older epoch can be passed by a
+  // replay of its slot.
+  assign take_marker = decide && candidate_mark && !held_busy;
   assign park = decide && atomic && !candidate_replay && (!candidate_hit || candidate_blocked) && !table_full;
   assign park_owner = !candidate_hit && !candidate_blocked && engine_free;
   assign own_entry = decide && atomic && candidate_replay && !candidate_hit && engine_free;
@@ -236,7 +239,8 @@ module pac_slice_issue
   // A drain write-back therefore sees every earlier write, and only later matches keep the line dirty.
   slot_quiet : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1 || !checks_on) !(skip && stage_atomic && (stage_slot == engine_slot)));
 
-  // only one flush is open at a time
+  // only one flush is open at a time, and it starts with an empty held queue
   one_flush : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1 || !checks_on) !take_marker || !pending);
+  held_empty_at_marker : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1 || !checks_on) !take_marker || !held_busy);
 
 endmodule
