@@ -440,8 +440,9 @@ end;
 -- Slice ingress
 
 ruleset s: slice_id do
+  -- The marker waits until the last flush's held completions have left, so every held entry is of one epoch.
   rule "slice takes the marker"
-    slices[s].ingress_count > 0 & slices[s].ingress[0].kind = MARKER
+    slices[s].ingress_count > 0 & slices[s].ingress[0].kind = MARKER & slices[s].held_count = 0
   ==>
   begin
     assert !slices[s].pending "marker while a flush is pending";
