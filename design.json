@@ -66,16 +66,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=same_line",
-      "+test=random +seed=1",
-      "+test=backpressure +seed=2",
-      "+test=flush",
-      "+test=reset_core +seed=3",
-      "+test=reset_fabric +seed=4",
+      "+test=latency,same_line",
+      "+test=random,random_flush +seed=1",
+      "+test=backpressure,random_flush +seed=2",
+      "+test=flush,evict_clean,drain_epoch",
+      "+test=held_order,held_wait,held_rebuild",
+      "+test=reset_core,reset_edges +seed=3",
+      "+test=reset_fabric,fabric_reset_log +seed=4",
       "+test=reset_min",
       "+test=ahb",
-      "+test=slot",
+      "+test=slot,flush_one_slice",
       "+test=powerfail +seed=5"
     ]
   },

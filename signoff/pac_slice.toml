@@ -6,29 +6,6 @@ synth = "build/synth/pac_slice/synth.v"
 def = "build/pac_slice/results/asap7/pac_slice/base/6_final.def"
 gds = "build/pac_slice/results/asap7/pac_slice/base/6_final.gds"
 
-# The top's second bench, which runs the whole top with the slice inside, as the main bench does.
-# held_order fails on the slice as released (signoff/pending).
-[[extra_bench]]
-top = "pac_extra_tb"
-files = [
-  "rtl/pac_sync.sv",
-  "rtl/pac_reset_sync.sv",
-  "rtl/pac_top_req_port.sv",
-  "rtl/pac_top_cpl_column.sv",
-  "rtl/pac_top_slice_column.sv",
-  "rtl/pac_top_cpl_output.sv",
-  "rtl/pac_top_flush_seq.sv",
-  "rtl/pac_top_regfile.sv",
-  "rtl/pac_top_ahb_slave.sv",
-  "rtl/pac_top.sv",
-  "tb/pac_ref_model.sv",
-  "tb/pac_ahb_master.sv",
-  "tb/pac_mem_ctrl.sv",
-  "tests/bench/pac_extra_tb.sv",
-]
-timescale = "1ns/1ps"
-plusargs = ["+test=evict_clean", "+test=drain_epoch", "+test=random +seed=1", "+test=random +seed=2", "+test=held_order"]
-
 # Sign-off holds scan_en by mode; the layout flow reads the functional SDC with scan_en free.
 [[mode]]
 name = "func"

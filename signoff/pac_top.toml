@@ -11,33 +11,6 @@ gds = "build/pac_top/results/asap7/pac_top/base/6_final.gds"
 committed = "signoff/pac_top.bumps.toml"
 built = "build/pac_top/results/asap7/pac_top/base/bump_sources.toml"
 
-# A second bench of the top for the write-back rule: a line is written back only when an atomic has
-# matched it since its last write-back, and the flush drain takes only lines of the closed epoch.
-# held_order fails on the slice as released (signoff/pending).
-[[extra_bench]]
-top = "pac_extra_tb"
-files = [
-  "tb/pac_ref_model.sv",
-  "tb/pac_ahb_master.sv",
-  "tb/pac_mem_ctrl.sv",
-  "tests/bench/pac_extra_tb.sv",
-]
-timescale = "1ns/1ps"
-plusargs = ["+test=evict_clean", "+test=drain_epoch", "+test=random +seed=1", "+test=random +seed=2", "+test=held_order"]
-
-# The cases of the release 1.1 review (C1 to C3, C7 and C8). held_rebuild fails on the slice as
-# released (signoff/pending).
-[[extra_bench]]
-top = "pac_review_tb"
-files = [
-  "tb/pac_ref_model.sv",
-  "tb/pac_ahb_master.sv",
-  "tb/pac_mem_ctrl.sv",
-  "tests/bench/pac_review_tb.sv",
-]
-timescale = "1ns/1ps"
-plusargs = ["+test=fabric_reset_log", "+test=reset_edges", "+test=flush_one_slice", "+test=held_rebuild"]
-
 # Sign-off holds scan_en by mode; the layout flow reads the functional SDC with scan_en free.
 [[mode]]
 name = "func"

@@ -198,7 +198,11 @@ package pac_ref_pkg;
     completion_t completion;
     bit well_formed;
     int epoch;
+    bit held;
+    bit held_wait_reported;
+    bit free_wait_reported;
     longint accepted_cycle;
+    longint free_ready_at_accept;
     int state_index;
     logic [127:0] old_quarter;
   endclass
@@ -228,6 +232,15 @@ package pac_ref_pkg;
   endclass
 
   class pac_ref_model;
+    // A completion held by a flush leaves within HELD_WAIT_LIMIT cycles with cpl_ready high after that
+    // flush's acknowledge. Eight slices of 64 held entries share the link, so 512 of those cycles can be
+    // taken by held completions alone. No completion waits FREE_WAIT_LIMIT such cycles while no flush
+    // is pending. The in-flight table replays its lowest eligible entry, so under a stream of misses to
+    // other slots a parked miss can wait thousands of cycles (3,244 in the powerfail sweep), and the
+    // limit is set above that.
+    localparam int HELD_WAIT_LIMIT = 600;
+    localparam int FREE_WAIT_LIMIT = 4000;
+
     pac_mem_settings memory = new;
     longint cycle;
     bit core_judged;
@@ -248,6 +261,13 @@ package pac_ref_pkg;
     int epoch;
     int flushes_done;
     int accepted;
+
+    // Completion waits, counted in cycles with cpl_ready high
+    longint ready_cycles;
+    longint free_ready_cycles;
+    longint ready_at_ack [int];
+    int held_wait_max;
+    int free_wait_max;
     int completed;
     int completed_of_slice [SLICES];
     int writebacks;
@@ -303,6 +323,7 @@ package pac_ref_pkg;
         victim_valid[index] = 0;
       end
       need_list.delete();
+      ready_at_ack.delete();
       epoch = 0;
       flushes_done = 0;
       for (int slice = 0; slice < SLICES; slice++) begin
@@ -330,7 +351,11 @@ package pac_ref_pkg;
       entry = new;
       entry.request = request;
       entry.epoch = epoch;
+      entry.held = epoch > flushes_done;
+      entry.held_wait_reported = 0;
+      entry.free_wait_reported = 0;
       entry.accepted_cycle = cycle;
+      entry.free_ready_at_accept = free_ready_cycles;
       entry.well_formed = !is_malformed(request);
       entry.completion.tag = request.tag;
       entry.completion.size = request.size;
@@ -375,8 +400,6 @@ package pac_ref_pkg;
 
     // A completion taken on the link; flush_acks counts rises of flush_ack so far
     function string complete(completion_t completion, int flush_acks, longint cycle, output pac_expected entry);
-      logic [10:0] slot_key;
-      logic [15:0] head;
       pac_quarter history;
       log_entry_t logged;
       string problem;
@@ -387,6 +410,9 @@ package pac_ref_pkg;
       entry = outstanding[completion.tag];
       outstanding.delete(completion.tag);
       completed++;
+      if (entry.well_formed)
+        check(check_slot_order(entry));
+      check(check_wait(entry, 1));
 
       if (flush_acks < entry.epoch)
         return $sformatf("tag %h of epoch %0d completed while the flush that opened its epoch was pending",
@@ -398,13 +424,6 @@ package pac_ref_pkg;
                          entry.completion.data, entry.completion.status, entry.completion.size, entry.completion.cas_match);
       if (!entry.well_formed)
         return "";
-
-      slot_key = {slice_of(entry.request.addr), slot_of(entry.request.addr)};
-      head = slot_order[slot_key].size() > 0 ? slot_order[slot_key][0] : 16'hxxxx;
-      if (head !== completion.tag)
-        return $sformatf("tag %h on slice %0d slot %0d completed ahead of the older tag %h of the same slot",
-                         completion.tag, slot_key[10:8], slot_key[7:0], head);
-      void'(slot_order[slot_key].pop_front());
 
       history = quarter(quarter_of(entry.request.addr));
       if (entry.state_index > history.completed)
@@ -424,6 +443,81 @@ package pac_ref_pkg;
       if (log_order[slice_of(entry.request.addr)].size() > 256)
         void'(log_order[slice_of(entry.request.addr)].pop_front());
       return "";
+    endfunction
+
+    // Atomics of one slot execute in arrival order, so well-formed atomics of one slice and slot complete
+    // in the order in which the slice took them, whatever their epochs. The tag leaves its slot's list here
+    // even when it is out of order, so that one fault is reported once.
+    function string check_slot_order(pac_expected entry);
+      logic [10:0] slot_key;
+      int position;
+      logic [15:0] oldest;
+      slot_key = {slice_of(entry.request.addr), slot_of(entry.request.addr)};
+      position = -1;
+      for (int index = 0; index < slot_order[slot_key].size() && position < 0; index++)
+        if (slot_order[slot_key][index] == entry.request.tag)
+          position = index;
+      if (position < 0)
+        return $sformatf("bench: tag %h is missing from the order of slice %0d slot %0d", entry.request.tag,
+                         slot_key[10:8], slot_key[7:0]);
+      oldest = slot_order[slot_key][0];
+      slot_order[slot_key].delete(position);
+      if (position == 0)
+        return "";
+      return $sformatf("tag %h (epoch %0d) on slice %0d slot %0d completed ahead of %0d older atomics of its slot, the oldest tag %h (epoch %0d)",
+                       entry.request.tag, entry.epoch, slot_key[10:8], slot_key[7:0], position, oldest,
+                       outstanding.exists(oldest) ? outstanding[oldest].epoch : -1);
+    endfunction
+
+    // An edge at which cpl_ready is high
+    function void note_ready();
+      ready_cycles++;
+      if (epoch == flushes_done)
+        free_ready_cycles++;
+    endfunction
+
+    // Cycles with cpl_ready high since the flush that holds the entry was acknowledged, -1 while it is
+    // not held or still pending
+    function longint held_wait(pac_expected entry);
+      if (!entry.held || flushes_done < entry.epoch || !ready_at_ack.exists(entry.epoch))
+        return -1;
+      return ready_cycles - ready_at_ack[entry.epoch];
+    endfunction
+
+    function longint free_wait(pac_expected entry);
+      return free_ready_cycles - entry.free_ready_at_accept;
+    endfunction
+
+    // The wait bounds, for a completion that leaves now or one still outstanding
+    function string check_wait(pac_expected entry, bit leaving);
+      longint held;
+      longint free;
+      held = held_wait(entry);
+      free = free_wait(entry);
+      if (leaving) begin
+        if (held > held_wait_max)
+          held_wait_max = int'(held);
+        if (free > free_wait_max)
+          free_wait_max = int'(free);
+      end
+      if (held > HELD_WAIT_LIMIT && !entry.held_wait_reported) begin
+        entry.held_wait_reported = 1;
+        return $sformatf("tag %h of epoch %0d, held by flush %0d, %s %0d cycles with cpl_ready high after that flush_ack, over %0d",
+                         entry.request.tag, entry.epoch, entry.epoch, leaving ? "left after" : "still waits after",
+                         held, HELD_WAIT_LIMIT);
+      end
+      if (free > FREE_WAIT_LIMIT && !entry.free_wait_reported) begin
+        entry.free_wait_reported = 1;
+        return $sformatf("tag %h of epoch %0d %s %0d cycles with cpl_ready high and no flush pending, over %0d",
+                         entry.request.tag, entry.epoch, leaving ? "completed after" : "still waits after", free,
+                         FREE_WAIT_LIMIT);
+      end
+      return "";
+    endfunction
+
+    function void check_waits();
+      foreach (outstanding[tag])
+        check(check_wait(outstanding[tag], 0));
     endfunction
 
     function int outstanding_count();
@@ -545,6 +639,7 @@ package pac_ref_pkg;
 
     function void flush_acknowledged();
       flushes_done++;
+      ready_at_ack[flushes_done] = ready_cycles;
       foreach (need_list[position])
         quarters[need_list[position]].flush_need = -1;
       need_list.delete();

@@ -9,12 +9,22 @@ module pac_tb;
   localparam int CORE_RESET_HCLK = 4;
   localparam int FABRIC_RESET_HCLK = 4;
   localparam int RESET_ACT_CYCLES = 4;
+  localparam int READY_CYCLES = 8;
   localparam real ASSERT_OFFSET_NS = 0.1;
+
+  // Slice sizes that the flush and log cases aim at
+  localparam int HELD_DEPTH = 64;
+  localparam int LOG_DEPTH = 256;
+
+  // Stall cycles that the epoch edge may cost on the request link
+  localparam int EDGE_STALL_ONE_SLICE = 2;
+  localparam int EDGE_STALL_SPREAD = 0;
 
   // Bounds the bench waits for before it calls a hang
   localparam int QUIET_LIMIT = 100000;
   localparam int PROGRESS_LIMIT = 6000;
   localparam int FLUSH_LIMIT = 20000;
+  localparam int CONDITION_LIMIT = 3000;
   localparam int HIT_LATENCY_LIMIT = 12;
 
   // A flush that drains one line while new-epoch hits stream to it takes about 30
@@ -350,6 +360,69 @@ module pac_tb;
   int flush_after_delay;
   bit flush_after_armed;
 
+  // A flush raised with the transfer of a chosen request, so that request is the last of its epoch
+  logic [15:0] flush_at_tag;
+  bit flush_at_armed;
+
+  // New-epoch requests taken per slice while a flush is pending
+  int accepted_in_flush [8];
+
+  // Cases of the run and the counts at the start of the current one
+  string case_names[$];
+  int case_accepted;
+  int case_completed;
+  int case_writebacks;
+  int case_fills;
+  int case_early_fills;
+
+  // Write-back rule at the memory links. Each line keeps the atomics that no write-back is known to
+  // include yet. A write-back includes every atomic whose completion was transferred before its first
+  // beat: a miss evicts its victim only after every older atomic of the slot, and a drain reads a line
+  // only after every closed-epoch atomic, while new-epoch completions stay held until flush_ack. Other
+  // atomics stay on the list, which can only let a write-back pass.
+  typedef struct {
+    logic [15:0] tag;
+    int epoch;
+    bit completed;
+  } unwritten_t;
+
+  class pac_line_atomics;
+    unwritten_t atomics[$];
+  endclass
+
+  pac_line_atomics unwritten [logic [33:0]];
+  logic [33:0] line_of_tag [logic [15:0]];
+
+  // Write-backs while a flush is pending, judged a few cycles after flush_ack falls
+  typedef struct {
+    int slice;
+    logic [30:0] line;
+    bit closed_epoch_data;
+  } flush_writeback_t;
+
+  flush_writeback_t flush_writebacks[$];
+  bit fill_on_slot [8][256];
+  longint writeback_judge_cycle = -1;
+  int drain_writebacks = 0;
+
+  // Outputs that must be low while rst_n is low: the top's own from the first clk edge, the slices'
+  // memory requests from the second, since the slices take the reset through their column register
+  localparam int WATCHED = 7;
+  localparam int FIRST_SLICE_OUTPUT = 4;
+
+  bit edge_checks = 0;
+  int edges_in_reset = 0;
+  real reset_fall_ns = 0.0;
+  int high_before [WATCHED] = '{default: 0};
+  string watched_name [WATCHED] = '{"req_ready", "cpl_valid", "flush_ack", "mem<i>_flush_req",
+                                    "mem<i>_rd_valid", "mem<i>_wr_valid", "mem<i>_wr_last"};
+
+  // hclk edges as the AHB master counts them, and the first one that samples hresetn high after a
+  // fabric reset
+  longint hclk_count = 0;
+  longint fabric_release_edge = 0;
+  logic hresetn_at_edge = 0;
+
   // Power-on reset. rst_n falls 1 ps in, so that the reset synchronizer's asynchronous clear
   // sees an edge from any start state, as the level would act in silicon.
   initial begin
@@ -405,6 +478,10 @@ module pac_tb;
     prev_mem_flush_req = '0;
     flush_after_tag = '0;
     flush_after_delay = 0;
+    flush_at_tag = '0;
+    flush_at_armed = 0;
+    for (int slice = 0; slice < 8; slice++)
+      accepted_in_flush[slice] = 0;
   end
 
   always @(posedge clk) begin
@@ -471,6 +548,9 @@ module pac_tb;
         last_progress = cycle;
         release_edge = coming;
         ready_seen = 0;
+        prev_mem_flush_req = '0;
+        edge_checks = 1;
+        clear_writeback_rule();
       end
     end
 
@@ -490,8 +570,8 @@ module pac_tb;
         model.fail($sformatf("cpl_data %h unknown while cpl_valid is high", sampled_data));
       if (sampled_ready === 1'b1)
         ready_seen = 1;
-      else if (!ready_seen && cycle >= release_edge + 8) begin
-        model.fail("req_ready did not rise within 8 cycles after rst_n rose");
+      else if (!ready_seen && cycle >= release_edge + READY_CYCLES - 1) begin
+        model.fail($sformatf("req_ready did not rise within %0d cycles after rst_n rose", READY_CYCLES));
         ready_seen = 1;
       end
 
@@ -511,8 +591,19 @@ module pac_tb;
         if (flush_req !== 1'b0 || mem_flush_acknowledges() != 8'h00)
           model.fail($sformatf("flush_ack fell with flush_req %b and mem<i>_flush_ack %b", flush_req, mem_flush_acknowledges()));
         flush_ack_seen = 0;
+        writeback_judge_cycle = cycle + 8;
       end
       prev_mem_flush_req = mem_flush_requests();
+
+      // Memory links, ahead of the requests and completions of the same edge
+      for (int slice = 0; slice < 8; slice++) begin
+        if (mem_wr_valid[slice] === 1'b1 && mem_wr_last[slice] === 1'b0)
+          note_writeback(slice, mem_wr_line[slice]);
+        if (mem_rd_valid[slice] === 1'b1)
+          fill_on_slot[slice][mem_rd_line[slice][7:0]] = 1;
+      end
+      if (writeback_judge_cycle >= 0 && cycle >= writeback_judge_cycle)
+        judge_flush_writebacks();
     end
 
     // Request for the coming edge
@@ -532,6 +623,9 @@ module pac_tb;
     if (presenting && model.core_judged && rst_n === 1'b1) begin
       if (sampled_ready === 1'b1) begin
         model.check(model.accept(presented.request, coming));
+        note_atomic(presented.request);
+        if (model.epoch > model.flushes_done)
+          accepted_in_flush[slice_of(presented.request.addr)]++;
         accepted_edge[presented.request.tag] = coming;
         if (fairness_on)
           fair_accepted[slice_of(presented.request.addr)][presented.request.tag] = coming;
@@ -546,6 +640,10 @@ module pac_tb;
             end
           join_none
         end
+        if (flush_at_armed && presented.request.tag == flush_at_tag) begin
+          flush_at_armed = 0;
+          flush_wanted = 1;
+        end
         presenting = 0;
         last_progress = cycle;
       end else begin
@@ -559,8 +657,10 @@ module pac_tb;
     // The port takes the flush at the first edge at which it sees flush_req,
     // after any request of that same edge
     next_flush_req = flush_wanted && !core_in_reset;
-    if (model.core_judged && next_flush_req && flush_req !== 1'b1)
+    if (model.core_judged && next_flush_req && flush_req !== 1'b1) begin
+      judge_flush_writebacks();
       model.flush_start();
+    end
     if (model.epoch > model.flushes_done)
       flush_cycles++;
 
@@ -580,11 +680,15 @@ module pac_tb;
         end
       end
     end
+    if (model.core_judged && rst_n === 1'b1 && next_cpl_ready)
+      model.note_ready();
     if (model.core_judged && rst_n === 1'b1 && sampled_valid === 1'b1 && next_cpl_ready) begin
       problem = model.complete(completion_t'(sampled_data), flush_acks, coming, entry);
       model.check(problem);
       completions_since_reset++;
       last_progress = cycle;
+      if (entry != null)
+        note_completed(entry.request.tag);
       if (entry != null)
         note_completion(entry.request.tag, coming);
       if (entry != null && fairness_on)
@@ -597,6 +701,8 @@ module pac_tb;
                            model.outstanding_count()));
       last_progress = cycle;
     end
+    if (model.core_judged && rst_n === 1'b1 && cycle % 16 == 0)
+      model.check_waits();
   endfunction
 
   function automatic logic [7:0] mem_flush_requests();
@@ -818,10 +924,16 @@ module pac_tb;
     finish_flush(hold);
   endtask
 
-  // Core reset, asserted just after the call and held for both minimum counts of edges
-  task automatic core_reset(int clk_cycles = CORE_RESET_CLK, int hclk_cycles = CORE_RESET_HCLK);
-    #(ASSERT_OFFSET_NS);
+  // Core reset, asserted offset_ns after the call and held for both minimum counts of edges
+  task automatic core_reset(int clk_cycles = CORE_RESET_CLK, int hclk_cycles = CORE_RESET_HCLK,
+                            real offset_ns = ASSERT_OFFSET_NS);
+    logic [WATCHED-1:0] last_outputs;
+    #(offset_ns);
+    last_outputs = watched_outputs();
+    for (int index = 0; index < WATCHED; index++)
+      high_before[index] += last_outputs[index] === 1'b1;
     rst_n = 0;
+    reset_fall_ns = $realtime;
     next_rst_n = 0;
     rst_fall_hedge = u_ahb.edges;
     reset_clk_remaining = clk_cycles;
@@ -869,23 +981,19 @@ module pac_tb;
       model.fail($sformatf("%s of %h with hsize %0d gave OKAY, expected ERROR", write ? "write" : "read", address, size));
   endtask
 
-  // Ends the run: everything completes, a last flush makes it durable
-  task automatic finish_run(bit final_flush = 1);
+  // Ends a case: everything completes, and a last flush makes it durable
+  task automatic finish_case(bit final_flush = 1);
     wait_quiet();
     if (final_flush && model.core_judged) begin
       flush();
       model.check(model.check_all_durable());
     end
     wait_cycles(8);
+    judge_flush_writebacks();
     $display("%s: %0d accepted, %0d completed, %0d write-backs, %0d fills (%0d requested before the victim's last beat), %0d flushes, %0d register transfers, cycle %0d",
-             test_name, model.accepted, model.completed, model.writebacks, model.fills, model.early_fills,
+             test_name, model.accepted - case_accepted, model.completed - case_completed,
+             model.writebacks - case_writebacks, model.fills - case_fills, model.early_fills - case_early_fills,
              flush_acks, u_ahb.transfers, cycle);
-    if (model.errors > 0) begin
-      $display("BENCH FAIL %0d errors, last: see the first ERROR lines above", model.errors);
-    end else begin
-      $display("BENCH PASS");
-    end
-    $finish;
   endtask
 
   // Stops the run early once errors pile up
@@ -1024,36 +1132,32 @@ module pac_tb;
     flush();
     $display("FIGURE flush_stall_cycles %0d", flush_stall_cycles);
     $display("flush under the workload took %0d cycles", flush_cycles);
-    finish_run();
+    finish_case();
   endtask
 
   // latency
   task automatic test_latency();
-    int slot;
-    int latency;
     request_t request;
 
+    // A resident line in every slot, slot s on slice s mod 8
     memory_timing(12, 12, 1, 1);
-    for (int slice = 0; slice < 8; slice++)
-      for (int line = 0; line < 4; line++)
-        void'(send(random_atomic(slice, 10 + line, 16'h20 + line, 0), 1));
+    for (int slot = 0; slot < 256; slot++)
+      void'(send(random_atomic(slot % 8, slot, 16'h20, 0), 0));
     wait_quiet();
 
-    // Isolated hits on every slice and quarter, arriving on both cycle parities
-    for (int round = 0; round < 4; round++)
-      for (int slice = 0; slice < 8; slice++)
-        for (int quarter = 0; quarter < 4; quarter++) begin
-          slot = random.below(4);
-          request = random_atomic(slice, 10 + slot, 16'h20 + slot, quarter);
-          void'(send(request, random.range(0, 1), KIND_HIT, random.chance(50)));
-          wait_quiet();
-          wait_cycles(random.range(0, 1));
-        end
+    // An isolated hit on every slot, which covers every slice and quarter on both cycle parities.
+    // A directory entry that misreads its line shows here as a miss.
+    for (int slot = 0; slot < 256; slot++) begin
+      request = random_atomic(slot % 8, slot, 16'h20, (slot / 8) % 4);
+      void'(send(request, random.range(0, 1), KIND_HIT, random.chance(50)));
+      wait_quiet();
+      wait_cycles(random.range(0, 1));
+    end
     $display("FIGURE hit_latency %0d", max_hit_latency);
     if (max_hit_latency > HIT_LATENCY_LIMIT)
       model.fail($sformatf("an isolated hit took %0d cycles, over %0d", max_hit_latency, HIT_LATENCY_LIMIT));
     $display("%0d isolated hits", hit_count);
-    finish_run();
+    finish_case();
   endtask
 
   function automatic real same_line_mean();
@@ -1113,7 +1217,7 @@ module pac_tb;
         void'(send(random_atomic(slice, 80 + round / 8, 16'h400 + round % 2, round % 4), 0, KIND_PLAIN, random.chance(50)));
       wait_quiet();
     end
-    finish_run();
+    finish_case();
   endtask
 
   // R1: a hit on X, then a miss on Y in the same slot, at each spacing on the
@@ -1150,7 +1254,7 @@ module pac_tb;
     compare_hit_percent = 50;
     burst_percent = 70;
     send_random(700);
-    finish_run();
+    finish_case();
   endtask
 
   // backpressure
@@ -1200,7 +1304,7 @@ module pac_tb;
     memory_timing(4, 8, 80, 120);
     for (int index = 0; index < 48; index++)
       void'(send(random_atomic(index % 8, 160 + index / 8, 16'he40 + index, random.below(4)), 0));
-    finish_run();
+    finish_case();
   endtask
 
   // flush
@@ -1299,7 +1403,7 @@ module pac_tb;
                              flush_cycles, FLUSH_AGAINST_HITS_LIMIT));
       wait_quiet();
     end
-    finish_run();
+    finish_case();
   endtask
 
   // Undo-log entry as read through LOG_WORD0 to LOG_WORD7
@@ -1439,7 +1543,7 @@ module pac_tb;
     model.memory.flush_latency_min = 4;
     model.memory.flush_latency_max = 4;
     check_counters("after the second flush");
-    finish_run();
+    finish_case();
   endtask
 
   // slot
@@ -1480,7 +1584,7 @@ module pac_tb;
       else
         void'(send(atomic(OP_FETCH_ADD, SIZE_64, atomic_addr(6, 90, 16'hc00, 2, SIZE_64, index % 2), random_operand()), 0));
     end
-    finish_run();
+    finish_case();
   endtask
 
   // powerfail
@@ -1514,7 +1618,7 @@ module pac_tb;
         void'(send(atomic(OP_CAS, SIZE_128, {line, 2'(quarter), 4'h0}, random_operand()), 0, KIND_PLAIN, 1));
     wait_quiet();
     sweep_slots();
-    finish_run();
+    finish_case();
   endtask
 
   // Every slot of every slice, in both epoch parities. Lines of tag A are
@@ -1674,17 +1778,22 @@ module pac_tb;
       check_counters("after a core reset");
     end
 
-    // A flush requested in the first cycle after the reset starts once the core is out of it
+    // A flush requested in the first cycle after the reset starts once the core is out of it.
+    // core_reset clears flush_wanted when it asserts rst_n, so the request is raised at the first
+    // falling edge after that, whatever the time at which the fork starts.
     fork
       core_reset();
       begin
+        wait (rst_n === 1'b0);
         @(negedge clk);
         flush_wanted = 1;
       end
     join
+    if (model.epoch != 1)
+      model.fail("bench: the flush requested across rst_n was not taken in the first cycle after it");
     finish_flush();
     check_counters("after a flush from the first cycle");
-    finish_run();
+    finish_case();
   endtask
 
   // reset_fabric
@@ -1729,7 +1838,7 @@ module pac_tb;
     wait_quiet();
     check_counters("after the fabric resets");
     log_read_cut_off();
-    finish_run();
+    finish_case();
   endtask
 
   // A LOG_WORD read cut off by hresetn before the slice has answered. The late answer
@@ -1859,36 +1968,985 @@ module pac_tb;
           wait_quiet();
         end
       end
-    finish_run();
+    finish_case();
   endtask
 
-  initial begin
+  // Write-back rule
+  function automatic void clear_writeback_rule();
+    unwritten.delete();
+    line_of_tag.delete();
+    flush_writebacks.delete();
+    foreach (fill_on_slot[slice, slot])
+      fill_on_slot[slice][slot] = 0;
+    writeback_judge_cycle = -1;
+  endfunction
+
+  function automatic pac_line_atomics atomics_of(logic [33:0] key);
+    if (!unwritten.exists(key))
+      unwritten[key] = new;
+    return unwritten[key];
+  endfunction
+
+  // The key {slice line, slice} is address bits 39 to 6
+  function automatic void note_atomic(request_t request);
+    pac_line_atomics line;
+    unwritten_t atomic;
+    if (is_malformed(request))
+      return;
+    line = atomics_of(line_of(request.addr));
+    atomic.tag = request.tag;
+    atomic.epoch = model.epoch;
+    atomic.completed = 0;
+    line.atomics.push_back(atomic);
+    line_of_tag[request.tag] = line_of(request.addr);
+  endfunction
+
+  function automatic void note_completed(logic [15:0] tag);
+    pac_line_atomics line;
+    if (!line_of_tag.exists(tag))
+      return;
+    line = unwritten[line_of_tag[tag]];
+    foreach (line.atomics[index])
+      if (line.atomics[index].tag == tag && !line.atomics[index].completed) begin
+        line.atomics[index].completed = 1;
+        break;
+      end
+    line_of_tag.delete(tag);
+  endfunction
+
+  // First beat of a write-back. Only a dirty line is written back, so some atomic to it must have been
+  // taken since its last write-back.
+  function automatic void note_writeback(int slice, logic [30:0] line_address);
+    pac_line_atomics line;
+    unwritten_t kept[$];
+    bit closed_epoch;
+    flush_writeback_t seen;
+
+    line = atomics_of({line_address, 3'(slice)});
+    if (line.atomics.size() == 0)
+      model.fail($sformatf("slice %0d line %h written back with no atomic to it since its last write-back",
+                           slice, line_address));
+    closed_epoch = 0;
+    foreach (line.atomics[index]) begin
+      if (line.atomics[index].epoch < model.epoch)
+        closed_epoch = 1;
+      if (!line.atomics[index].completed)
+        kept.push_back(line.atomics[index]);
+    end
+    line.atomics = kept;
+    if (model.epoch > model.flushes_done) begin
+      seen.slice = slice;
+      seen.line = line_address;
+      seen.closed_epoch_data = closed_epoch;
+      flush_writebacks.push_back(seen);
+    end
+  endfunction
+
+  // A write-back during a flush with no fill request on its slot is one of the drain, which may take
+  // only a line that holds data of the closed epoch
+  function automatic void judge_flush_writebacks();
+    foreach (flush_writebacks[index]) begin
+      if (fill_on_slot[flush_writebacks[index].slice][flush_writebacks[index].line[7:0]])
+        continue;
+      drain_writebacks++;
+      if (!flush_writebacks[index].closed_epoch_data)
+        model.fail($sformatf("slice %0d line %h written back by the flush drain with no data of the closed epoch",
+                             flush_writebacks[index].slice, flush_writebacks[index].line));
+    end
+    flush_writebacks.delete();
+    foreach (fill_on_slot[slice, slot])
+      fill_on_slot[slice][slot] = 0;
+    writeback_judge_cycle = -1;
+  endfunction
+
+  // Each watched output after the last edge; the slices' ones OR over the eight links
+  function automatic logic [WATCHED-1:0] watched_outputs();
+    logic [WATCHED-1:0] value;
+    value = '0;
+    value[0] = req_ready;
+    value[1] = cpl_valid;
+    value[2] = flush_ack;
+    for (int slice = 0; slice < 8; slice++) begin
+      value[3] = value[3] | mem_flush_req[slice];
+      value[4] = value[4] | mem_rd_valid[slice];
+      value[5] = value[5] | mem_wr_valid[slice];
+      value[6] = value[6] | mem_wr_last[slice];
+    end
+    return value;
+  endfunction
+
+  // An edge at the same time as the fall of rst_n is not counted, since the design may take either value
+  always @(posedge clk) begin
+    int reset_edge;
+    logic [WATCHED-1:0] value;
+    if (rst_n !== 1'b0)
+      edges_in_reset = 0;
+    else if ($realtime > reset_fall_ns)
+      edges_in_reset++;
+    if (edge_checks && rst_n === 1'b0 && edges_in_reset > 0) begin
+      reset_edge = edges_in_reset;
+      #0.05;
+      value = watched_outputs();
+      for (int index = 0; index < WATCHED; index++)
+        if (reset_edge >= (index < FIRST_SLICE_OUTPUT ? 1 : 2) && value[index] !== 1'b0)
+          model.fail($sformatf("%s is %b after clk edge %0d of rst_n low, must be low from edge %0d",
+                               watched_name[index], value[index], reset_edge, index < FIRST_SLICE_OUTPUT ? 1 : 2));
+    end
+  end
+
+  always @(posedge hclk) begin
+    hclk_count++;
+    if (hresetn === 1'b1 && hresetn_at_edge !== 1'b1)
+      fabric_release_edge = hclk_count;
+    hresetn_at_edge = hresetn;
+  end
+
+  // Flush host: the flush is open once flush_req is high, so every request sent after the call is
+  // of the new epoch
+  task automatic open_flush();
+    while (flush_ack_seen || flush_wanted)
+      @(posedge clk);
+    flush_wanted = 1;
+    while (flush_req !== 1'b1)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_flush_ack();
+    int waited;
+    waited = 0;
+    while (!flush_ack_seen && waited < FLUSH_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= FLUSH_LIMIT)
+      model.fail($sformatf("flush_ack not seen %0d cycles after flush_req", FLUSH_LIMIT));
+  endtask
+
+  function automatic void flush_latency(int cycles);
+    model.memory.flush_latency_min = cycles;
+    model.memory.flush_latency_max = cycles;
+  endfunction
+
+  // Just after a rising edge of clk, once the bench's own edge counts have moved
+  task automatic after_edge();
+    @(posedge clk);
+    #0.05;
+  endtask
+
+  // A CAS that fails its compare changes no data but still makes its line dirty
+  function automatic request_t failing_cas(int slice, int slot, int line_tag);
+    logic [39:0] addr;
+    logic [127:0] old_quarter;
+    addr = make_addr(slice, slot, line_tag, 0, 0);
+    old_quarter = model.quarter_value(addr);
+    return atomic(OP_CAS, SIZE_128, addr, {random.wide(), ~old_quarter});
+  endfunction
+
+  // evict_clean
+  // Lines written and then drained by a flush are clean, so the misses that evict them must not write
+  // them back again. In the last round a CAS that fails its compare makes one line dirty again.
+  task automatic test_evict_clean();
+    memory_timing(10, 20, 1, 3);
+    for (int round = 0; round < 3; round++) begin
+      for (int slice = 0; slice < 8; slice++)
+        for (int slot = 0; slot < 4; slot++)
+          repeat (2)
+            void'(send(random_atomic(slice, 16 + slot, 16'h100 + round, random.below(4))));
+      wait_quiet();
+      flush();
+
+      // A second flush finds no line of its closed epoch
+      if (round == 1)
+        flush();
+
+      if (round == 2) begin
+        for (int slice = 0; slice < 8; slice++)
+          void'(send(failing_cas(slice, 16, 16'h100 + round)));
+        wait_quiet();
+      end
+
+      // Misses to other lines of the same slots
+      for (int slice = 0; slice < 8; slice++)
+        for (int slot = 0; slot < 4; slot++)
+          void'(send(random_atomic(slice, 16 + slot, 16'h180 + round, random.below(4))));
+      wait_quiet();
+    end
+    finish_case();
+  endtask
+
+  // drain_epoch
+  // At the second flush of each slice, line A was drained by the first flush and written again in the
+  // new epoch, line B is dirty in the closed epoch, and line C is first written in the new epoch. Line D
+  // is an old-epoch miss with a long fill, which holds the drain back while the new-epoch atomics to A
+  // and C execute. The drain must write back B and D only.
+  task automatic test_drain_epoch();
+    memory_timing(10, 20, 1, 3);
+    for (int slice = 0; slice < 8; slice++)
+      repeat (2)
+        void'(send(random_atomic(slice, 40, 16'h300, random.below(4))));
+    wait_quiet();
+    flush();
+
+    for (int slice = 0; slice < 8; slice++)
+      void'(send(random_atomic(slice, 41, 16'h300, random.below(4))));
+    wait_quiet();
+
+    memory_timing(150, 150, 1, 3);
+    for (int slice = 0; slice < 8; slice++)
+      void'(send(random_atomic(slice, 43, 16'h300, 0)));
+    wait_sent();
+    start_flush();
+    for (int slice = 0; slice < 8; slice++) begin
+      repeat (2)
+        void'(send(random_atomic(slice, 40, 16'h300, random.below(4))));
+      void'(send(random_atomic(slice, 42, 16'h300, random.below(4))));
+    end
+    finish_flush();
+    memory_timing(10, 20, 1, 3);
+    wait_quiet();
+
+    // A, C and D now hold data of the epoch that this flush closes
+    flush();
+
+    // Nothing has changed since, so this drain finds nothing
+    flush();
+    finish_case();
+  endtask
+
+  // random_flush
+  // Mixed traffic on three slots of every slice, with flushes under traffic, new-epoch hits to lines
+  // being drained, failing CAS and completion stalls. The request link offers a request in a cycle
+  // with a chance of 60%.
+  int flush_pool_slots [8][$];
+  int flush_pool_tags[$];
+
+  function automatic void send_random_flush(int count);
+    int slice;
+    int slot;
+    int line_tag;
+    int gap;
+    request_t request;
+    for (int index = 0; index < count; index++) begin
+      slice = random.below(8);
+      slot = flush_pool_slots[slice][random.below(flush_pool_slots[slice].size())];
+      line_tag = flush_pool_tags[random.below(flush_pool_tags.size())];
+      if (random.chance(3))
+        request = malformed_request(slice, slot, line_tag, random.below(4), random.below(6));
+      else if (random.chance(10))
+        request = failing_cas(slice, slot, line_tag);
+      else
+        request = random_atomic(slice, slot, line_tag, random.below(4));
+      gap = 0;
+      while (gap < 20 && random.chance(40))
+        gap++;
+      void'(send(request, gap));
+    end
+  endfunction
+
+  task automatic test_random_flush();
+    memory_timing(8, 40, 1, 4);
+    for (int slice = 0; slice < 8; slice++) begin
+      flush_pool_slots[slice].delete();
+      for (int slot = 0; slot < 3; slot++)
+        flush_pool_slots[slice].push_back(random.below(256));
+    end
+    flush_pool_tags.delete();
+    for (int index = 0; index < 3; index++)
+      flush_pool_tags.push_back(random.range(1, 16'h7fff));
+    cpl_ready_percent = 85;
+    for (int round = 0; round < 8; round++) begin
+      send_random_flush(160);
+      wait_sent();
+      wait_cycles(random.range(0, 40));
+      start_flush();
+
+      // After a flush with new-epoch traffic the link runs quiet, so that no held completion is still
+      // queued when the next flush starts. That case is held_order's.
+      if (round % 2 == 1)
+        send_random_flush(60);
+      finish_flush();
+      if (round % 2 == 1)
+        wait_quiet();
+    end
+    finish_case();
+  endtask
+
+  // held_order
+  // Twelve atomics to line L1 of slice 0 are held by the first flush, and an atomic to line L2 of the
+  // same slot, which arrives behind them, waits for a slow fill. The second flush starts while the
+  // twelve are still queued behind a stalled completion link, and the L2 atomic executes after it. Its
+  // completion must still leave after those of the twelve, which executed first.
+  task automatic test_held_order();
+    memory_timing(10, 10, 1, 2);
+    void'(send(random_atomic(0, 50, 16'h500, 0)));
+    wait_quiet();
+
+    start_flush();
+    wait_cycles(2);
+    cpl_ready_percent = 0;
+    for (int index = 0; index < 12; index++)
+      void'(send(random_atomic(0, 50, 16'h500, index % 4)));
+    wait_cycles(30);
+    memory_timing(200, 200, 1, 2);
+    void'(send(random_atomic(0, 50, 16'h501, 0)));
+    finish_flush();
+
+    start_flush();
+    wait_cycles(260);
+    cpl_ready_percent = 100;
+    memory_timing(10, 10, 1, 2);
+    finish_flush();
+    finish_case();
+  endtask
+
+  // held_wait
+  // Atomics of slice 4 are held by a flush and stay queued behind a stalled completion link after its
+  // flush_ack. A second flush is requested at once. If it is acknowledged while the link is still
+  // stalled, a third one with a slow controller flush is opened before cpl_ready rises. The completions
+  // held by the first flush must leave within the wait bound of its flush_ack all the same.
+  task automatic test_held_wait();
+    int waited;
+
+    memory_timing(10, 10, 1, 2);
+    for (int line = 0; line < 4; line++)
+      void'(send(random_atomic(4, 90 + line, 16'h520, line)));
+    wait_quiet();
+
+    flush_latency(20);
+    open_flush();
+    cpl_ready_percent = 0;
+    for (int index = 0; index < 24; index++)
+      void'(send(random_atomic(4, 90 + index % 4, 16'h520, random.below(4)), 0, KIND_PLAIN, random.chance(50)));
+    wait_sent();
+    finish_flush();
+
+    open_flush();
+    waited = 0;
+    while (!flush_ack_seen && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (flush_ack_seen) begin
+      finish_flush();
+      flush_latency(1500);
+      open_flush();
+      wait_cycles(20);
+    end
+    $display("held_wait: flush %0d open with %0d completions outstanding when cpl_ready rises", flush_acks + 1,
+             model.outstanding_count());
+    cpl_ready_percent = 100;
+    finish_flush();
+    flush_latency(4);
+    finish_case();
+  endtask
+
+  // fabric_reset_log
+  // Undo-log reads cut off by hresetn at each hclk edge of the read, with the slice quiet, busy with
+  // atomics, or rebuilding held completions. The access in the first hclk cycle after hresetn must get
+  // its own data, never the cut read's, and the cut read ends with its own data or not at all.
+
+  typedef struct {
+    int slice;
+    int index;
+    int head;
+    log_entry_t entry;
+  } known_entry_t;
+
+  // Entries a few atomics behind the head, which the traffic of one phase does not reach again
+  known_entry_t known [8][6];
+  int read_edges_min [3];
+  int read_edges_max [3];
+  int cut_abandoned;
+  int cut_completed;
+  int distinct_rounds;
+  int busy_rounds [3];
+  int rounds [3];
+
+  task automatic take_known_entries(string phase);
+    for (int slice = 0; slice < 8; slice++)
+      for (int back = 0; back < 6; back++) begin
+        known[slice][back].slice = slice;
+        known[slice][back].index = (model.completed_of_slice[slice] - 1 - back) & (LOG_DEPTH - 1);
+        known[slice][back].head = model.completed_of_slice[slice] & (LOG_DEPTH - 1);
+        if (!model.log_entry(slice, back, known[slice][back].entry))
+          model.fail($sformatf("bench: no known log entry %0d back in slice %0d before phase %s", back, slice, phase));
+      end
+  endtask
+
+  function automatic logic [31:0] status_value();
+    logic [7:0] drained;
+    drained = flush_acks > 0 ? 8'hff : 8'h00;
+    return {8'h0, 8'(model.epoch), drained, 7'h0, model.epoch > model.flushes_done};
+  endfunction
+
+  // Data-phase edges of an uninterrupted read, from its address edge to the edge that ends it
+  task automatic timed_read(logic [7:0] address, int phase, output logic [31:0] data, output bit error, output int edges);
+    pac_ahb_transfer transfer;
+    transfer = new(0, address);
+    u_ahb.run(transfer);
+    edges = int'(u_ahb.edges + 1 - transfer.address_edge);
+    data = transfer.read_data;
+    error = transfer.error || transfer.aborted;
+    if (edges < read_edges_min[phase])
+      read_edges_min[phase] = edges;
+    if (edges > read_edges_max[phase])
+      read_edges_max[phase] = edges;
+  endtask
+
+  // One round: a LOG_WORD read with hresetn sampled low from its given edge on, and an access whose
+  // address phase is sampled at the first hclk edge after hresetn rises. next_kind 0 reads another word
+  // of the same entry, 1 STATUS and 2 CPL_COUNT.
+  task automatic cut_log_read(known_entry_t known_entry, int word, int cut_edge, int next_kind, bit head_stable, int phase,
+                              string what);
+    pac_ahb_transfer cut;
+    pac_ahb_transfer next;
+    logic [31:0] abandoned;
+    logic [31:0] stale;
+    logic [31:0] expected;
+    logic [31:0] data;
+    logic [7:0] next_address;
+    string next_name;
+    longint target;
+    int next_word;
+    int edges;
+    bit error;
+
+    write_ok(REG_LOG_SEL, {21'h0, 3'(known_entry.slice), 8'(known_entry.index)});
+    abandoned = log_word(known_entry.entry, word, known_entry.head);
+
+    // The access after the reset
+    case (next_kind)
+      0: begin
+        next_word = -1;
+        for (int step = 1; step < 8 && next_word < 0; step++) begin
+          int candidate;
+          candidate = (word + step) % 8;
+          if ((candidate != 7 || head_stable)
+              && log_word(known_entry.entry, candidate, known_entry.head) !== abandoned)
+            next_word = candidate;
+        end
+        if (next_word < 0)
+          next_word = (word + 1) % 7;
+        next_address = REG_LOG_WORD0 + 8'(4 * next_word);
+        expected = log_word(known_entry.entry, next_word, known_entry.head);
+        next_name = $sformatf("LOG_WORD%0d", next_word);
+      end
+      1: begin
+        next_address = REG_STATUS;
+        expected = status_value();
+        next_name = "STATUS";
+      end
+      default: begin
+        next_address = REG_CPL_COUNT;
+        expected = 32'(completions_since_reset);
+        next_name = "CPL_COUNT";
+      end
+    endcase
+    if (expected !== abandoned)
+      distinct_rounds++;
+
+    // The register file fills in the slice bits of every LOG_WORD4 answer, a stale one too
+    stale = abandoned;
+    if (next_address == REG_LOG_WORD0 + 8'h10)
+      stale[4:2] = 3'(known_entry.slice);
+
+    // The cut read, and hresetn at its minimum length from the chosen edge of it
+    cut = new(0, REG_LOG_WORD0 + 8'(4 * word));
+    u_ahb.queue.push_back(cut);
+    do begin
+      @(posedge hclk);
+      #0.2;
+    end while (cut.started == 0 && !cut.done);
+    target = cut.address_edge + cut_edge - 1;
+    while (u_ahb.edges < target) begin
+      @(posedge hclk);
+      #0.2;
+    end
+    u_ahb.start_reset(FABRIC_RESET_HCLK);
+    rounds[phase]++;
+    if (model.outstanding_count() > 0)
+      busy_rounds[phase]++;
+    next = new(0, next_address);
+    u_ahb.queue.push_back(next);
+    while (!next.done)
+      @(posedge hclk);
+
+    if (next.address_edge != fabric_release_edge)
+      model.fail($sformatf("bench: %s after hresetn was sampled at hclk edge %0d, not at %0d, the first after the release",
+                           next_name, next.address_edge, fabric_release_edge));
+    if (next.aborted)
+      model.fail($sformatf("%s, %s read at the first hclk edge after hresetn was cut off", what, next_name));
+    else if (next.error)
+      model.fail($sformatf("%s, %s read at the first hclk edge after hresetn gave ERROR", what, next_name));
+    else if (next.read_data !== expected && (next.read_data === abandoned || next.read_data === stale))
+      model.fail($sformatf("%s, %s read at the first hclk edge after hresetn returned %h, the data of the LOG_WORD%0d read that hresetn cut off at its edge %0d, expected %h",
+                           what, next_name, next.read_data, word, cut_edge, expected));
+    else if (next.read_data !== expected)
+      model.fail($sformatf("%s, %s read at the first hclk edge after hresetn returned %h, expected %h",
+                           what, next_name, next.read_data, expected));
+
+    // The cut read either ended before the reset with its own data or was abandoned
+    if (cut.aborted) begin
+      cut_abandoned++;
+    end else begin
+      cut_completed++;
+      if (cut.error)
+        model.fail($sformatf("%s, LOG_WORD%0d read ended with ERROR next to hresetn", what, word));
+      else if (cut.read_data !== abandoned)
+        model.fail($sformatf("%s, LOG_WORD%0d read ended next to hresetn with %h, expected %h", what, word, cut.read_data, abandoned));
+    end
+
+    // The same word again, uninterrupted
+    timed_read(REG_LOG_WORD0 + 8'(4 * word), phase, data, error, edges);
+    if (error)
+      model.fail($sformatf("%s, repeated LOG_WORD%0d read gave ERROR", what, word));
+    else if (data !== abandoned)
+      model.fail($sformatf("%s, repeated LOG_WORD%0d read gave %h, expected %h", what, word, data, abandoned));
+  endtask
+
+  // Atomics to the six resident lines of one slice, which keep its pipeline and undo log busy
+  function automatic void slice_traffic(int slice, int count, int gap);
+    for (int index = 0; index < count; index++)
+      void'(send(random_atomic(slice, 40 + random.below(6), 16'h0a1, random.below(4)), gap, KIND_PLAIN, random.chance(50)));
+  endfunction
+
+  task automatic test_fabric_reset_log();
+    logic [31:0] data;
+    bit error;
+    int span;
+    int edges;
+    int slice;
+    int round;
+
+    cut_abandoned = 0;
+    cut_completed = 0;
+    distinct_rounds = 0;
+    for (int phase = 0; phase < 3; phase++) begin
+      read_edges_min[phase] = 1000;
+      read_edges_max[phase] = 0;
+      busy_rounds[phase] = 0;
+      rounds[phase] = 0;
+    end
+
+    // Log entries on every slice, on lines that stay resident
+    memory_timing(10, 10, 1, 1);
+    for (int index = 0; index < 96; index++)
+      void'(send(random_atomic(index % 8, 40 + (index / 8) % 6, 16'h0a1, random.below(4)), random.range(0, 1),
+                 KIND_PLAIN, random.chance(50)));
+    wait_quiet();
+    take_known_entries("quiet");
+
+    // The longest uninterrupted read gives the edges to cut at
+    span = 0;
+    for (int index = 0; index < 4; index++) begin
+      write_ok(REG_LOG_SEL, {21'h0, 3'(index), 8'(known[index][0].index)});
+      timed_read(REG_LOG_WORD0 + 8'(4 * index), 0, data, error, edges);
+      if (error || data !== log_word(known[index][0].entry, index, known[index][0].head))
+        model.fail($sformatf("LOG_WORD%0d of slice %0d read %h with error %b", index, index, data, error));
+      if (edges > span)
+        span = edges;
+    end
+    span++;
+
+    // Quiet link: every edge of the read, with each kind of access after it
+    round = 0;
+    for (int cut_edge = 1; cut_edge <= span; cut_edge++)
+      for (int next_kind = 0; next_kind < 3; next_kind++) begin
+        slice = round % 8;
+        cut_log_read(known[slice][round % 6], (round * 3) % 8, cut_edge, next_kind, 1, 0,
+                     $sformatf("quiet link, slice %0d, edge %0d", slice, cut_edge));
+        round++;
+      end
+
+    // The selected slice busy with atomics while it answers
+    for (int cut_edge = 1; cut_edge <= span; cut_edge++) begin
+      slice = (cut_edge * 3) % 8;
+      slice_traffic(slice, 24, cut_edge % 3);
+      cut_log_read(known[slice][cut_edge % 6], (cut_edge * 5) % 7, cut_edge, cut_edge % 2, 0, 1,
+                   $sformatf("slice %0d busy, edge %0d", slice, cut_edge));
+      wait_sent();
+    end
+    wait_quiet();
+    take_known_entries("rebuild");
+
+    // The selected slice rebuilding held completions after a flush, with new atomics behind them.
+    // cpl_ready is high in one cycle of three, so the rebuild lasts through two rounds.
+    for (int cut_edge = 1; cut_edge <= span; cut_edge += 2) begin
+      slice = (cut_edge * 5) % 8;
+      flush_latency(150);
+      accepted_in_flush[slice] = 0;
+      open_flush();
+      slice_traffic(slice, HELD_DEPTH + 16, 0);
+      write_ok(REG_LOG_SEL, {21'h0, 3'(slice), 8'(known[slice][0].index)});
+      wait_flush_ack();
+      if (accepted_in_flush[slice] < HELD_DEPTH / 2)
+        model.fail($sformatf("bench: only %0d atomics reached slice %0d while its flush was pending", accepted_in_flush[slice], slice));
+      flush_latency(20);
+      cpl_ready_period = 3;
+      slice_traffic(slice, 24, 1);
+      for (int round = 0; round < 2 && cut_edge + round <= span; round++)
+        cut_log_read(known[slice][(cut_edge + round) % 6], (cut_edge * 3 + round) % 7, cut_edge + round, round, 0, 2,
+                     $sformatf("slice %0d rebuilding, edge %0d", slice, cut_edge + round));
+      finish_flush();
+      cpl_ready_period = 0;
+      wait_quiet();
+    end
+    flush_latency(4);
+
+    $display("LOG_WORD reads took %0d to %0d hclk edges on a quiet link, %0d to %0d with the slice busy, %0d to %0d while it rebuilt held completions",
+             read_edges_min[0], read_edges_max[0], read_edges_min[1], read_edges_max[1], read_edges_min[2], read_edges_max[2]);
+    $display("%0d cut reads abandoned, %0d ended before the reset; %0d of the accesses after it expected other data than the cut read",
+             cut_abandoned, cut_completed, distinct_rounds);
+    $display("completions still outstanding when hresetn fell: %0d of %0d rounds with the slice busy, %0d of %0d while it rebuilt",
+             busy_rounds[1], rounds[1], busy_rounds[2], rounds[2]);
+    if (cut_abandoned == 0)
+      model.fail("bench: no LOG_WORD read was cut off by hresetn");
+    finish_case();
+  endtask
+
+  // reset_edges
+  // rst_n falls at several points of the clk cycle just after an edge at which chosen outputs are high:
+  // a write-back between its beats, a fill request, the controllers' flush, flush_ack, a completion
+  // with req_ready, a last write-back beat. The outputs are checked edge by edge while rst_n is low.
+  function automatic bit moment_reached(int kind);
+    logic [WATCHED-1:0] value;
+    value = watched_outputs();
+    case (kind)
+      0: return value[5] && !value[6];
+      1: return value[4];
+      2: return value[3];
+      3: return value[2];
+      4: return value[1] && value[0];
+      5: return value[6];
+      default: return 1;
+    endcase
+  endfunction
+
+  // Random traffic over few slots and lines per slice, so misses evict dirty lines
+  function automatic void mixed_traffic(int count);
+    int slice;
+    for (int index = 0; index < count; index++) begin
+      slice = random.below(8);
+      void'(send(random_atomic(slice, 70 + random.below(3), 16'h1c0 + random.below(3), random.below(4)),
+                 random.chance(60) ? 0 : random.range(1, 3), KIND_PLAIN, random.chance(50)));
+    end
+  endfunction
+
+  task automatic test_reset_edges();
+    real offsets [5] = '{0.12, 0.35, 0.62, 0.8, 0.96};
+    int resets;
+    int kind;
+    int waited;
+
+    for (int index = 0; index < WATCHED; index++)
+      high_before[index] = 0;
+    resets = reset_count;
+    memory_timing(16, 40, 1, 3);
+    for (int round = 0; round < 10; round++) begin
+      kind = round % 7;
+      mixed_traffic(80);
+      wait_cycles(random.range(20, 60));
+      if (kind == 2 || kind == 3) begin
+        flush_latency(kind == 2 ? 80 : 20);
+        if (!flush_ack_seen && !flush_wanted)
+          flush_wanted = 1;
+      end
+
+      // Drop rst_n just after an edge at which the chosen outputs are high
+      waited = 0;
+      do begin
+        after_edge();
+        waited++;
+      end while (!moment_reached(kind) && waited < CONDITION_LIMIT);
+      if (waited >= CONDITION_LIMIT)
+        model.fail($sformatf("bench: round %0d did not reach its reset moment %0d", round, kind));
+      core_reset(CORE_RESET_CLK, CORE_RESET_HCLK, offsets[round % 5] * clk_period_ns - 0.05);
+      flush_latency(4);
+      wait_sent();
+
+      // Normal operation again: the requests left over and a few atomics on the same lines
+      mixed_traffic(16);
+      wait_quiet();
+    end
+    flush();
+    model.check(model.check_all_durable());
+
+    $display("%0d core resets, outputs high at the last edge before rst_n fell:", reset_count - resets);
+    for (int index = 0; index < WATCHED; index++) begin
+      $display("  %-18s %0d", watched_name[index], high_before[index]);
+      if (high_before[index] == 0)
+        model.fail($sformatf("bench: %s was never high when rst_n fell", watched_name[index]));
+    end
+    finish_case();
+  endtask
+
+  // flush_one_slice
+  // Stall cycles that the epoch edge costs on the request link: requests around it all to one slice,
+  // and requests spread over the slices, each against the same stream without a flush
+
+  int worst_one_slice;
+  int worst_spread;
+
+  // One stream at one request per cycle, started on the given cycle parity. With a flush, the epoch
+  // advances at the edge that transfers request edge_at of the stream.
+  task automatic run_stream(request_t stream[$], int edge_at, int parity, output int stalls);
+    do
+      after_edge();
+    while ((cycle + 1) % 2 != parity);
+    foreach (stream[index])
+      void'(send(stream[index], 0, KIND_PLAIN, stream[index].opcode == OP_CAS));
+    if (edge_at >= 0) begin
+      flush_at_tag = stream[edge_at].tag;
+      flush_at_armed = 1;
+    end
+    stall_cycles = 0;
+    measuring = 1;
+    wait_sent();
+    measuring = 0;
+    stalls = int'(stall_cycles);
+    if (edge_at >= 0)
+      finish_flush();
+    wait_quiet();
+  endtask
+
+  // Requests spread over the slices other than skip, then a burst to one slice, then spread again
+  function automatic void build_stream(int skip, int lead, int burst_slice, int burst, int trail, ref request_t stream[$]);
+    int slice;
+    stream.delete();
+    slice = 0;
+    for (int index = 0; index < lead + burst + trail; index++) begin
+      if (index >= lead && index < lead + burst) begin
+        stream.push_back(random_atomic(burst_slice, 10 + random.below(4), 16'h2a0, random.below(4)));
+      end else begin
+        slice = (slice + 1) % 8;
+        if (slice == skip)
+          slice = (slice + 1) % 8;
+        stream.push_back(random_atomic(slice, 10 + random.below(4), 16'h2a0, random.below(4)));
+      end
+    end
+  endfunction
+
+  // The stream with the epoch edge after request position of its burst, against the same stream
+  // without a flush. bounded is clear where the burst's slice must drain old-epoch lines at full rate.
+  task automatic one_slice_case(int slice, int burst, int position, int parity, bit clean, bit bounded);
+    request_t stream[$];
+    int base;
+    int stalls;
+    int extra;
+    int lead;
+
+    lead = 12;
+    build_stream(slice, lead, slice, burst, 12, stream);
+    run_stream(stream, -1, parity, base);
+    if (clean)
+      flush();
+    build_stream(slice, lead, slice, burst, 12, stream);
+    run_stream(stream, lead - 1 + position, parity, stalls);
+    extra = stalls - base;
+    $display("one slice: burst of %0d to slice %0d, epoch edge after request %0d of it, parity %0d: %0d stall cycles, %0d without the flush",
+             burst, slice, position, parity, stalls, base);
+    if (!bounded) begin
+      $display("  not bounded: the slice drains old-epoch lines while the burst runs it at full rate");
+      return;
+    end
+    if (extra > worst_one_slice)
+      worst_one_slice = extra;
+    if (extra > EDGE_STALL_ONE_SLICE)
+      model.fail($sformatf("the epoch edge after request %0d of a burst of %0d to slice %0d cost %0d stall cycles (%0d against %0d), over %0d",
+                           position, burst, slice, extra, stalls, base, EDGE_STALL_ONE_SLICE));
+  endtask
+
+  task automatic test_flush_one_slice();
+    request_t stream[$];
+    int stalls;
+
+    // Four resident lines on every slice, so every request hits
+    memory_timing(8, 8, 1, 1);
+    for (int line = 0; line < 4; line++)
+      for (int slice = 0; slice < 8; slice++)
+        void'(send(random_atomic(slice, 10 + line, 16'h2a0, line), 0));
+    wait_quiet();
+    flush();
+
+    // Requests around the epoch edge all to one slice: short bursts with the edge at every place
+    worst_one_slice = 0;
+    for (int burst = 2; burst <= 4; burst++)
+      for (int position = 0; position <= burst; position++)
+        one_slice_case(burst == 3 ? 2 : 5, burst, position, (burst + position) % 2, 0, 1);
+
+    // A long burst that runs the slice at its own rate, all of it in the new epoch, on a slice with
+    // nothing of the old epoch to drain
+    for (int parity = 0; parity < 2; parity++)
+      one_slice_case(6, 12, 0, parity, 1, 1);
+
+    // The same with old-epoch lines of that slice to drain, which takes issue slots from the burst
+    one_slice_case(6, 12, 4, 0, 0, 0);
+
+    // Requests spread over every slice
+    worst_spread = 0;
+    for (int edge_at = 12; edge_at < 20; edge_at++) begin
+      build_stream(-1, 32, 0, 0, 0, stream);
+      run_stream(stream, edge_at, edge_at % 2, stalls);
+      if (stalls > worst_spread)
+        worst_spread = stalls;
+      if (stalls > EDGE_STALL_SPREAD)
+        model.fail($sformatf("the epoch edge in a stream spread over the slices cost %0d stall cycles (edge after request %0d)",
+                             stalls, edge_at));
+    end
+    $display("stall cycles that the epoch edge cost: at most %0d for requests to one slice, at most %0d for spread requests",
+             worst_one_slice, worst_spread);
+    finish_case();
+  endtask
+
+  // held_rebuild
+  // Held completions rebuilt from the undo log while the slice takes atomics at its own rate, with the
+  // link slow, and with further flushes and misses while held completions of the one before still wait
+
+  localparam int HELD_SLICE = 5;
+
+  // Atomics to the held slice's resident lines: runs on one quarter, so that results are forwarded,
+  // between atomics spread over the lines
+  function automatic void held_traffic(int count, int gap);
+    int slot;
+    int quarter;
+    int run;
+    for (int index = 0; index < count; index += run) begin
+      slot = 60 + random.below(8);
+      quarter = random.below(4);
+      run = random.chance(30) ? random.range(2, 4) : 1;
+      for (int step = 0; step < run; step++)
+        void'(send(random_atomic(HELD_SLICE, slot, 16'h3c0, quarter), gap, KIND_PLAIN, random.chance(50)));
+    end
+  endfunction
+
+  // The same slots with a hit now and then followed by a miss to another line of its slot, so that a
+  // parked miss can replay across the next epoch edge
+  function automatic void held_traffic_with_misses(int count, int gap);
+    int slot;
+    for (int index = 0; index < count; index++) begin
+      slot = 60 + random.below(8);
+      if (random.chance(15)) begin
+        void'(send(random_atomic(HELD_SLICE, slot, 16'h3c0, random.below(4)), gap, KIND_PLAIN, random.chance(50)));
+        void'(send(random_atomic(HELD_SLICE, slot, 16'h3c1 + random.below(2), random.below(4)), gap, KIND_PLAIN, random.chance(50)));
+      end else begin
+        void'(send(random_atomic(HELD_SLICE, slot, 16'h3c0, random.below(4)), gap, KIND_PLAIN, random.chance(50)));
+      end
+    end
+  endfunction
+
+  // A flush that fills the held slice's held queue while its controllers take their time
+  task automatic fill_held_queue(string what);
+    int stalled;
+    accepted_in_flush[HELD_SLICE] = 0;
+    flush_stall_cycles = 0;
+    open_flush();
+    held_traffic(HELD_DEPTH + 40, 1);
+    wait_flush_ack();
+    stalled = int'(flush_stall_cycles);
+    $display("%s: %0d atomics of the new epoch reached slice %0d before flush_ack, the link stalled for %0d cycles",
+             what, accepted_in_flush[HELD_SLICE], HELD_SLICE, stalled);
+    if (accepted_in_flush[HELD_SLICE] < HELD_DEPTH || stalled == 0)
+      model.fail($sformatf("bench: %s did not fill the held queue of slice %0d", what, HELD_SLICE));
+  endtask
+
+  task automatic test_held_rebuild();
+    memory_timing(10, 10, 1, 1);
+
+    // Eight resident lines
+    for (int line = 0; line < 8; line++)
+      for (int quarter = 0; quarter < 4; quarter++)
+        void'(send(random_atomic(HELD_SLICE, 60 + line, 16'h3c0, quarter), 1));
+    wait_quiet();
+
+    // Held queue full, then atomics at the slice's own rate while the held completions are rebuilt
+    flush_latency(300);
+    fill_held_queue("first flush");
+    held_traffic(200, 0);
+    finish_flush();
+    wait_quiet();
+
+    // The same with cpl_ready high in one cycle of three, so the rebuild falls behind
+    fill_held_queue("second flush");
+    cpl_ready_period = 3;
+    held_traffic(150, 0);
+    finish_flush();
+    wait_sent();
+    cpl_ready_period = 0;
+    wait_quiet();
+
+    // Two further flushes while held completions of the one before still wait, with misses
+    fill_held_queue("third flush");
+    flush_latency(20);
+    memory_timing(40, 40, 1, 1);
+    cpl_ready_period = 4;
+    held_traffic_with_misses(100, 0);
+    finish_flush();
+    for (int round = 0; round < 2; round++) begin
+      open_flush();
+      $display("flush %0d started with %0d completions of slice %0d still to come", flush_acks + 1,
+               model.outstanding_count(), HELD_SLICE);
+      held_traffic_with_misses(60, 0);
+      finish_flush();
+    end
+    wait_sent();
+    cpl_ready_period = 0;
+    wait_quiet();
+
+    flush_latency(4);
+    flush();
+    model.check(model.check_all_durable());
+    finish_case();
+  endtask
+
+  // Settings that every case starts from
+  function automatic void case_defaults(string name);
     int name_hash;
-    model = new;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    void'($value$plusargs("max_errors=%d", model.max_errors));
+    test_name = name;
     name_hash = 0;
-    for (int index = 0; index < test_name.len(); index++)
-      name_hash = name_hash * 31 + test_name[index];
+    for (int index = 0; index < name.len(); index++)
+      name_hash = name_hash * 31 + name[index];
     random = new({32'(seed), 32'(name_hash)});
-    malformed_percent = 0;
-    compare_hit_percent = 50;
-    burst_percent = 50;
 
     // Credits are returned from the controllers' depth at each core reset
-    if (test_name == "backpressure") begin
+    model.memory = new;
+    if (name == "backpressure") begin
       model.memory.read_depth = 1;
       model.memory.write_depth = 2;
     end
 
-    // Power-on: the register port serves accesses sampled from the fourth hclk edge after rst_n rises
-    while (rst_n !== 1'b1 || hresetn !== 1'b1 || u_ahb.edges < rst_rise_hedge + 3)
-      @(posedge clk);
-    wait_cycles(2);
-    case (test_name)
+    cpl_ready_percent = 100;
+    cpl_stall_every = 0;
+    cpl_stall_left = 0;
+    cpl_run_left = 0;
+    cpl_ready_period = 0;
+    fairness_on = 0;
+    malformed_percent = 0;
+    compare_hit_percent = 50;
+    burst_percent = 50;
+    measuring = 0;
+    stall_cycles = 0;
+    flush_stall_cycles = 0;
+    flush_cycles = 0;
+    case_accepted = model.accepted;
+    case_completed = model.completed;
+    case_writebacks = model.writebacks;
+    case_fills = model.fills;
+    case_early_fills = model.early_fills;
+  endfunction
+
+  function automatic bit known_case(string name);
+    case (name)
+      "workload", "latency", "same_line", "random", "backpressure", "flush", "reset_core", "reset_fabric",
+      "reset_min", "ahb", "slot", "powerfail", "evict_clean", "drain_epoch", "random_flush", "held_order",
+      "held_wait", "fabric_reset_log", "reset_edges", "flush_one_slice", "held_rebuild":
+        return 1;
+      default:
+        return 0;
+    endcase
+  endfunction
+
+  task automatic run_case(string name);
+    case (name)
       "workload": test_workload();
       "latency": test_latency();
       "same_line": test_same_line();
@@ -1901,11 +2959,64 @@ module pac_tb;
       "ahb": test_ahb();
       "slot": test_slot();
       "powerfail": test_powerfail();
-      default: begin
-        $display("BENCH FAIL no test named %s", test_name);
+      "evict_clean": test_evict_clean();
+      "drain_epoch": test_drain_epoch();
+      "random_flush": test_random_flush();
+      "held_order": test_held_order();
+      "held_wait": test_held_wait();
+      "fabric_reset_log": test_fabric_reset_log();
+      "reset_edges": test_reset_edges();
+      "flush_one_slice": test_flush_one_slice();
+      "held_rebuild": test_held_rebuild();
+    endcase
+  endtask
+
+  // A run is one case or a list of them (+test=NAME,NAME). Each case after the first starts from a core
+  // reset, as the first does from the power-on reset.
+  initial begin
+    string test_list;
+    int start;
+    model = new;
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($value$plusargs("max_errors=%d", model.max_errors));
+    start = 0;
+    for (int index = 0; index <= test_list.len(); index++)
+      if (index == test_list.len() || test_list[index] == ",") begin
+        case_names.push_back(test_list.substr(start, index - 1));
+        start = index + 1;
+      end
+    foreach (case_names[index])
+      if (!known_case(case_names[index])) begin
+        $display("BENCH FAIL no test named %s", case_names[index]);
         $finish;
       end
-    endcase
+    case_defaults(case_names[0]);
+
+    // Power-on: the register port serves accesses sampled from the fourth hclk edge after rst_n rises
+    while (rst_n !== 1'b1 || hresetn !== 1'b1 || u_ahb.edges < rst_rise_hedge + 3)
+      @(posedge clk);
+    wait_cycles(2);
+    foreach (case_names[index]) begin
+      if (index > 0) begin
+        case_defaults(case_names[index]);
+        core_reset();
+        while (u_ahb.edges < rst_rise_hedge + 3)
+          @(posedge clk);
+        wait_cycles(2);
+      end
+      run_case(case_names[index]);
+    end
+
+    $display("held completions left at most %0d cycles with cpl_ready high after their flush_ack (limit %0d); other completions waited at most %0d such cycles with no flush pending (limit %0d)",
+             model.held_wait_max, pac_ref_model::HELD_WAIT_LIMIT, model.free_wait_max, pac_ref_model::FREE_WAIT_LIMIT);
+    if (model.errors > 0)
+      $display("BENCH FAIL %0d errors, see the first ERROR lines above", model.errors);
+    else
+      $display("BENCH PASS");
+    $finish;
   end
 
 endmodule
