@@ -5,7 +5,8 @@ source [file join [file dirname [info script]] top_row_snap.tcl]
 # Detailed routing lost up to 55 ps of setup on the completion columns' merge registers
 # against global routing (run 13), where the spine's wires detour round the slices' pins.
 # Ends that miss setup, or come under the hold margin, are repaired here on the routed
-# database, and only the nets that change are routed again.
+# database, and only the nets that change are routed again. As before routing, only ends under
+# the hold margin are padded: full padding took 566 hold buffers for 4 ends that missed (run 18).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 set setup_slack [worst_slack -max]
@@ -17,7 +18,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   if {$setup_slack < 0} {
     repair_timing -setup -setup_margin 5 -verbose
   }
-  repair_timing -hold -hold_margin 2 -verbose
+  repair_timing -hold -hold_margin 2 -hold_missed_only -verbose
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1

@@ -6,8 +6,11 @@ source [file join [file dirname [info script]] top_row_snap.tcl]
 # no macros or blockages of its own. The platform keeps a quarter of every layer's tracks back
 # from global routing; with that, the spine around column 1, where the four completion column
 # buses meet the output register, stayed 60 tracks over (run 16n). Keeping 15%, 10% and 5% back
-# left 6, 2 and 0 tracks over (runs 16p to 16r); detailed routing then has to end clean.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.05
+# left 6, 2 and 0 tracks over (runs 16p to 16r); detailed routing then has to end clean. On the
+# release 1.1 slice views the column registers of the log readback, beside column 2, left one gcell
+# edge one track over at 5% (run 18b), and a trial without the placer's buffers routed clean with no
+# reserve (run 18, attempt 2), so no tracks are kept back.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.0
 
 # The stock repair pads every end that meets the hold margin by less than its own reserve as
 # well. At the top that is nearly every scan step (clock to output and a micron of wire, about
