@@ -97,4 +97,6 @@ slice_view = VIEW=$(1) VIEWS_DIR=$(CURDIR)/$(3) $(slice_flow) CORNERS=$(2) \
 	run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_views.tcl RUN_LOG_NAME_STEM=views_$(1)_$(2)
 
 # The top uses the same cells as the slice's repair
-top_flow = $(call flow_make,pac_top) DONT_USE_CELLS='$(SLICE_DONT_USE)'
+# and makes no repair for crosstalk, which sign-off does not check (top_crosstalk.tcl)
+top_flow = $(call flow_make,pac_top) DONT_USE_CELLS='$(SLICE_DONT_USE)' \
+	POST_SYNTH_TCL=$(CURDIR)/tools/top_crosstalk.tcl
