@@ -65,7 +65,7 @@ build/stamps/pac_slice_place.sha: FORCE $(SYNTH_DIR)/pac_slice/synth.v
 
 build/stamps/pac_top_place.sha: FORCE $(SYNTH_DIR)/pac_top/synth.v $(SLICE_VIEWS)/pac_slice.lef
 	scripts/stamp.sh $@ $(SYNTH_DIR)/pac_top/synth.v flow/pac_top/config.mk \
-		constraints/pac_top_func.sdc $(wildcard flow/scripts/top_*.tcl) $(wildcard $(SLICE_VIEWS)/*) \
+		constraints/pac_top_func.sdc $(wildcard flow/scripts/top_*.tcl) $(wildcard tools/top_*.tcl) $(wildcard $(SLICE_VIEWS)/*) \
 		flow/scripts/slice_global_route.tcl flow/scripts/slice_detail_route.tcl flow/scripts/slice_final.tcl
 
 # Slice: floorplan, scan swap, macros, grid, pins, placement and scan stitching

@@ -36,8 +36,16 @@ export POST_PDN_TCL = $(DESIGN_DIR)/../scripts/top_bump_sources.tcl
 # the memory links sit in the rows between the die edge and the slices.
 export DONT_BUFFER_PORTS     = 1
 # At 0.45 the completion output register settled on column 1's registers and pins in the spine,
-# and global routing stayed 603 tracks over there (run 16k); 0.40 left 60 (run 16n).
-export PLACE_DENSITY         = 0.40
+# and global routing stayed 603 tracks over there (run 16k); 0.40 left 60 (run 16n). Without the
+# placer's buffers, 0.40 left 3 tracks over beside the output register and 0.36 left 1.
+export PLACE_DENSITY         = 0.36
+# The timing-driven placer keeps none of its own buffers. It made them at its first repair, with
+# ideal clocks, no port buffers and the cells still heaped, and run 17 kept 5,155 of them. The
+# repair after placement buffers for slew and load instead, and the repairs after the tree
+# for timing.
+export GPL_KEEP_OVERFLOW     = 0
+export PRE_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/../scripts/top_no_slvt.tcl
+export PRE_RESIZE_TCL        = $(DESIGN_DIR)/../scripts/top_no_slvt.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/../scripts/top_scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../scripts/top_port_buffers.tcl
 # Cells off the rows are moved to the nearest row band before each legalizing step
@@ -48,9 +56,12 @@ export PRE_CTS_TCL  = $(DESIGN_DIR)/../scripts/top_cts.tcl
 export CTS_ARGS     = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L \
                       -sink_clustering_size 30 -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
-# Buffers in front of each slice's clock pin after the tree (top_post_cts.tcl)
+# Buffers in front of each slice's clock pin after the tree (top_post_cts.tcl). Without the
+# placer's buffers the registers' mean clock arrival came 42 ps earlier and the slices' 22 ps.
+# With three buffers the memory inputs then took 49 hold buffers, and sign-off still missed
+# hold at the fast corner by 7.7 ps on nine paths from ports into the slices; two met it.
 export SLICE_CLOCK_DELAY_CELL    = BUFx12_ASAP7_75t_L
-export SLICE_CLOCK_DELAY_BUFFERS = 3
+export SLICE_CLOCK_DELAY_BUFFERS = 2
 export POST_CTS_TCL = $(DESIGN_DIR)/../scripts/top_post_cts.tcl
 export TOP_SDC_FILE = $(abspath $(dir $(DESIGN_CONFIG))../../constraints/pac_top_func.sdc)
 

@@ -1,12 +1,13 @@
 # Timing repair on the routed top, from extracted wires
 
 source [file join [file dirname [info script]] top_row_snap.tcl]
+source [file join [file dirname [info script]] top_no_slvt.tcl]
 
 # Detailed routing lost up to 55 ps of setup on the completion columns' merge registers
 # against global routing (run 13), where the spine's wires detour round the slices' pins.
 # Ends that miss setup, or come under the hold margin, are repaired here on the routed
 # database, and only the nets that change are routed again. As before routing, only ends under
-# the hold margin are padded: full padding took 566 hold buffers for 4 ends that missed (run 18).
+# the hold margin are padded: the full padding took 566 hold buffers for 4 ends that missed.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 set setup_slack [worst_slack -max]

@@ -16,6 +16,9 @@ set master [[ord::get_db] findMaster $buffer_cell]
 # minimum delay by up to 22 ps at the fast corner (run 16e), which took two or three hold buffers
 # for each of the 321 bits. Their port buffer is the kit's slowest hold buffer instead, which
 # takes about 16 ps more at the fast corner and leaves their 450 ps setup budget ample room.
+# req_valid keeps a plain buffer: it ends at the enables of the port's clock gates, whose
+# clock comes about 280 ps before the registers', and the delay cell's 113 ps took that path
+# to -52 ps at global routing once the repairs kept to LVT and RVT.
 set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
 
 # The memory links run straight between their ports and the slices, and their 550 ps budgets
@@ -80,7 +83,7 @@ foreach bterm [$block getBTerms] {
   # The port keeps its net, which carries the port's name in the netlist. Every other pin
   # of that net moves to a new net behind the buffer.
   set cell_master $master
-  if { [regexp {^req_(valid|data)} $name] } {
+  if { [regexp {^req_data} $name] } {
     set cell_master $delay_master
   } elseif { [regexp {^mem\d_(fill_|rd_|wr_)} $name] } {
     set cell_master $fast_master

@@ -4,6 +4,7 @@
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] top_no_slvt.tcl]
 
 # The platform's one wire value reads the few long vertical wires, which cross a slice on M7
 # (the memory flush handshakes between the sequencer and the north and south edges), over a
@@ -18,7 +19,8 @@ estimate_parasitics -placement
 # pass between the ports and the slices with no register of the top, missed setup into the
 # slices at the slow corner and hold out of them at the fast one (run 16d: -60 ps at global
 # routing, and 1,008 memory outputs under the hold margin). A few clock buffers in front of each
-# slice's clock pin move the slices later by about 45 ps against the top's registers (run 16r).
+# slice's clock pin move the slices later against the top's registers, by about 21 ps each at
+# the slow corner and 14 ps at the fast one.
 # The column registers' paths into the slices keep their hold, which had 53 ps at the fast
 # corner before.
 set delay_cell $::env(SLICE_CLOCK_DELAY_CELL)
