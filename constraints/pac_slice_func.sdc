@@ -50,7 +50,11 @@ set_output_delay {*}$outside -min 0 $spine_outputs
 set_input_delay {*}$outside -max 640 [get_ports {in_mark in_line in_word in_opcode in_size in_tag in_operand
     in_bad release_held log_rd_valid log_rd_index log_rd_word}]
 set_output_delay {*}$outside -max 700 [get_ports in_ready]
-set_output_delay {*}$outside -max 790 [get_ports {out_valid drained}]
+# out_valid, a register output of the slice that leaves it about 170 ps after the reference clock
+# (run 18), drives the completion column's 150-bit load enable and takes 850 ps (run 18c left the
+# top 14 ps inside 790).
+set_output_delay {*}$outside -max 850 [get_ports out_valid]
+set_output_delay {*}$outside -max 790 [get_ports drained]
 set_output_delay {*}$outside -max 820 [get_ports {log_rd_done log_rd_data}]
 
 # Memory edge: fill and drain credit links

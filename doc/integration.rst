@@ -10,8 +10,34 @@ edges, and the register bus and scan on the east edge. This note covers what the
 place it, feed it and drive it. The behaviour at the ports is specified in the interface
 specification, and the reasons behind the sizes are in the specification.
 
-The block is not signed off yet. The slice passes its full sign-off run, and the top has two
-electrical misses open (section Open points).
+This note is for release 1.1. Section Changes from release 1.0 lists what the chip team must take
+over, and section Results gives the signed-off figures.
+
+Changes from release 1.0
+========================
+
+* Slice views. Both levels were built again: the slice's RTL changed (below), so its GDS, LEF,
+  Liberty and netlist are new, with the same outline, pins, grid and M6 reservation. The top's
+  views and GDS are new as well. Take the whole hand-off set of release 1.1; its checksums are in
+  the run record of the release.
+* Hit latency. An isolated hit takes 10 or 11 cycles from request to completion, by the issue
+  phase, and never more than 12 (release 1.0: 9 or 10), because the top registers the spine beside
+  each slice column. A flush takes two cycles longer before the controllers' flush starts.
+* Completion order. Within a slice a completion now always leaves after every completion of its
+  write-buffer slot that executed before it, across any number of flushes (interface
+  specification, section Completion link). Release 1.0 carries a fault here: an atomic that missed
+  or waited behind a miss in one flush's new epoch and replayed after the next flush's marker could
+  complete ahead of older completions of its slot that the first flush still held, and a held
+  completion could wait for a further flush. A host that relies on per-address completion order
+  across back-to-back flushes must not use release 1.0.
+* Flush pacing. A slice takes a new flush marker only after the previous flush's held completions
+  have left it, so a flush that starts while they are still leaving can hold ``req_ready`` low for
+  up to about 700 cycles with ``cpl_ready`` high. Every new-epoch request completes within 700
+  cycles after ``flush_ack`` (after its fill for a miss), counting cycles with ``cpl_ready`` high.
+  The power-fail hold-up figure grows for short fill latencies (specification, section Power-fail
+  hold-up).
+* The undo log's format, the registers, the pins and the budgets at the block's ports are
+  unchanged.
 
 Outline
 =======
