@@ -66,16 +66,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency,same_line",
+      "+test=latency,same_line,held_same_line",
       "+test=random,random_flush +seed=1",
-      "+test=backpressure,random_flush +seed=2",
-      "+test=flush,evict_clean,drain_epoch",
-      "+test=held_order,held_wait,held_rebuild",
+      "+test=backpressure,random_flush,held_stall +seed=2",
+      "+test=flush,evict_clean,drain_epoch,held_replay",
+      "+test=held_order,held_wait,held_rebuild,held_full",
       "+test=reset_core,reset_edges +seed=3",
       "+test=reset_fabric,fabric_reset_log +seed=4",
-      "+test=reset_min",
-      "+test=ahb",
-      "+test=slot,flush_one_slice",
+      "+test=reset_min,powerfail_held",
+      "+test=ahb,log_epoch",
+      "+test=slot,flush_one_slice,workload_flush",
       "+test=powerfail +seed=5"
     ]
   },

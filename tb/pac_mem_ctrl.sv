@@ -41,6 +41,7 @@ module pac_mem_ctrl #(
   fill_t fills[$];
   int fill_beat;
   logic [511:0] fill_line_data;
+  logic [30:0] fill_line;
 
   // Write-back beats
   bit write_second;
@@ -210,9 +211,11 @@ module pac_mem_ctrl #(
         next_fill_valid = 1;
         next_fill_data = fill_line_data[511:256];
         fill_beat = 0;
+        model.fill_delivered(SLICE, fill_line);
         read_credit_due.push_back(later(model.memory.credit_latency_min, model.memory.credit_latency_max));
       end
     end else if (fills.size() > 0 && cycle >= fills[0].due) begin
+      fill_line = fills[0].line;
       fill_line_data = model.dram_line(SLICE, fills[0].line);
       if (write_second && write_line == fills[0].line)
         fill_line_data[255:0] = write_low;

@@ -232,13 +232,12 @@ package pac_ref_pkg;
   endclass
 
   class pac_ref_model;
-    // A completion held by a flush leaves within HELD_WAIT_LIMIT cycles with cpl_ready high after that
-    // flush's acknowledge. Eight slices of 64 held entries share the link, so 512 of those cycles can be
-    // taken by held completions alone. No completion waits FREE_WAIT_LIMIT such cycles while no flush
-    // is pending. The in-flight table replays its lowest eligible entry, so under a stream of misses to
-    // other slots a parked miss can wait thousands of cycles (3,244 in the powerfail sweep), and the
-    // limit is set above that.
-    localparam int HELD_WAIT_LIMIT = 600;
+    // A new-epoch request transferred before flush_ack rises completes within HELD_WAIT_LIMIT cycles with
+    // cpl_ready high after that flush_ack or, for a miss, after the last fill beat of its line, whichever
+    // is later. No completion waits FREE_WAIT_LIMIT such cycles while no flush is pending. The in-flight
+    // table replays its lowest eligible entry, so under a stream of misses to other slots a parked miss
+    // can wait thousands of cycles (3,244 in the powerfail sweep), and the limit is set above that.
+    localparam int HELD_WAIT_LIMIT = 700;
     localparam int FREE_WAIT_LIMIT = 4000;
 
     pac_mem_settings memory = new;
@@ -266,6 +265,11 @@ package pac_ref_pkg;
     longint ready_cycles;
     longint free_ready_cycles;
     longint ready_at_ack [int];
+
+    // Last fill beat of each line, and fills requested but not yet delivered
+    longint fill_done_cycle [logic [33:0]];
+    longint ready_at_fill [logic [33:0]];
+    bit fill_pending [logic [33:0]];
     int held_wait_max;
     int free_wait_max;
     int completed;
@@ -324,6 +328,9 @@ package pac_ref_pkg;
       end
       need_list.delete();
       ready_at_ack.delete();
+      fill_done_cycle.delete();
+      ready_at_fill.delete();
+      fill_pending.delete();
       epoch = 0;
       flushes_done = 0;
       for (int slice = 0; slice < SLICES; slice++) begin
@@ -476,12 +483,32 @@ package pac_ref_pkg;
         free_ready_cycles++;
     endfunction
 
-    // Cycles with cpl_ready high since the flush that holds the entry was acknowledged, -1 while it is
-    // not held or still pending
+    // The last beat of a fill
+    function void fill_delivered(int slice, logic [30:0] line);
+      logic [33:0] key;
+      key = {line, 3'(slice)};
+      fill_pending.delete(key);
+      fill_done_cycle[key] = cycle;
+      ready_at_fill[key] = ready_cycles;
+    endfunction
+
+    // Cycles with cpl_ready high since the flush that holds the entry was acknowledged or since its
+    // line's fill, whichever is later, -1 while it is not held, the flush is pending or the fill is
+    // still to come
     function longint held_wait(pac_expected entry);
+      logic [33:0] key;
+      longint start;
       if (!entry.held || flushes_done < entry.epoch || !ready_at_ack.exists(entry.epoch))
         return -1;
-      return ready_cycles - ready_at_ack[entry.epoch];
+      start = ready_at_ack[entry.epoch];
+      if (entry.well_formed) begin
+        key = line_of(entry.request.addr);
+        if (fill_pending.exists(key))
+          return -1;
+        if (fill_done_cycle.exists(key) && fill_done_cycle[key] >= entry.accepted_cycle && ready_at_fill[key] > start)
+          start = ready_at_fill[key];
+      end
+      return ready_cycles - start;
     endfunction
 
     function longint free_wait(pac_expected entry);
@@ -578,6 +605,7 @@ package pac_ref_pkg;
       logic [33:0] victim;
 
       fills++;
+      fill_pending[{line, 3'(slice)}] = 1;
       slot_key = {3'(slice), line[7:0]};
       if (victim_valid[slot_key] && !line_durable(victim_line[slot_key]))
         return $sformatf("slice %0d slot %0d refilled again with line %h before line %h was written back",

@@ -2898,6 +2898,349 @@ module pac_tb;
     finish_case();
   endtask
 
+  // Lines that the held-queue cases hit: count lines of one tag on consecutive slots of each listed slice
+  task automatic warm_lines(int first_slice, int last_slice, int first_slot, int count, int line_tag);
+    for (int line = 0; line < count; line++)
+      for (int slice = first_slice; slice <= last_slice; slice++)
+        for (int quarter = 0; quarter < 4; quarter++)
+          void'(send(random_atomic(slice, first_slot + line, line_tag, quarter), 0));
+    wait_quiet();
+  endtask
+
+  // The controllers lower their acknowledges after the given time from now on. Called once they have
+  // taken the flush request, so that a slow flush can still end its handshake at once.
+  task automatic quick_ack_drop(int cycles);
+    while (mem_flush_requests() != 8'hff)
+      @(posedge clk);
+    wait_cycles(1);
+    flush_latency(cycles);
+  endtask
+
+  function automatic void check_held_full(string what, int first_slice, int last_slice);
+    for (int slice = first_slice; slice <= last_slice; slice++)
+      if (accepted_in_flush[slice] < HELD_DEPTH)
+        model.fail($sformatf("bench: %s took %0d new-epoch atomics to slice %0d, too few to fill its held queue",
+                             what, accepted_in_flush[slice], slice));
+  endfunction
+
+  // held_full
+  // Every slice holds 64 completions at flush_ack, with a new-epoch miss whose fill came during the
+  // flush and its parked followers, and requests waiting in the ingress queue and the port. The next
+  // flush is raised at the first cycle the handshake allows, with requests queued to every slice.
+
+  // Cycles with cpl_ready high from the second flush_req to its flush_ack. The marker waits for up to
+  // 656 such cycles behind the held queue, and the drain of a few lines per slice follows.
+  localparam int BACK_TO_BACK_FLUSH_LIMIT = 1000;
+
+  task automatic held_full_round(int round, int ready_percent);
+    longint ready_start;
+    longint waited;
+
+    cpl_ready_percent = ready_percent;
+    memory_timing(10, 10, 1, 2);
+    warm_lines(0, 7, 100, 8, 16'h600);
+
+    // New-epoch miss and five followers per slice first, then the hits that fill the held queue
+    // before the fill returns
+    memory_timing(600, 600, 1, 2);
+    flush_latency(800);
+    for (int slice = 0; slice < 8; slice++)
+      accepted_in_flush[slice] = 0;
+    flush_stall_cycles = 0;
+    open_flush();
+    for (int index = 0; index < 48; index++)
+      void'(send(random_atomic(index % 8, 110 + round, 16'h610 + round, index < 8 ? 0 : random.below(4)), 0));
+    for (int index = 0; index < 8 * (HELD_DEPTH + 8); index++)
+      void'(send(random_atomic(index % 8, 100 + (index / 8) % 8, 16'h600, random.below(4)), 0, KIND_PLAIN,
+                 random.chance(50)));
+    quick_ack_drop(20);
+    wait_flush_ack();
+    check_held_full("held_full", 0, 7);
+    if (flush_stall_cycles == 0)
+      model.fail("bench: held_full did not stall the request link behind the held queues");
+
+    // Second flush at the earliest cycle, with more requests queued to every slice
+    memory_timing(10, 10, 1, 2);
+    for (int index = 0; index < 64; index++)
+      void'(send(random_atomic(index % 8, 100 + random.below(8), 16'h600, random.below(4)), 0, KIND_PLAIN, 1));
+    finish_flush(0);
+    open_flush();
+    ready_start = model.ready_cycles;
+    waited = 0;
+    while (!flush_ack_seen && waited < FLUSH_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    $display("held_full round %0d: second flush acknowledged %0d cycles after flush_req, %0d of them with cpl_ready high",
+             round, waited, model.ready_cycles - ready_start);
+    if (model.ready_cycles - ready_start > BACK_TO_BACK_FLUSH_LIMIT)
+      model.fail($sformatf("second flush took %0d cycles with cpl_ready high, over %0d", model.ready_cycles - ready_start,
+                           BACK_TO_BACK_FLUSH_LIMIT));
+    finish_flush();
+    wait_quiet();
+    cpl_ready_percent = 100;
+  endtask
+
+  task automatic test_held_full();
+    held_full_round(0, 100);
+    held_full_round(1, 50);
+    flush_latency(4);
+    finish_case();
+  endtask
+
+  // held_replay
+  // Old-epoch misses in two slots of slice 6 with the fill engine busy with the first, then the marker,
+  // a new-epoch miss and enough new-epoch hits to fill the held queue. The flush must finish, and the
+  // second old-epoch miss must complete ahead of the new-epoch atomics of its slot.
+  localparam int REPLAY_FLUSH_LIMIT = 1500;
+
+  task automatic test_held_replay();
+    int waited;
+
+    memory_timing(10, 10, 1, 2);
+    warm_lines(6, 6, 20, 8, 16'h620);
+    memory_timing(300, 300, 1, 2);
+    flush_latency(4);
+    void'(send(random_atomic(6, 3, 16'h630, 0), 0));
+    void'(send(random_atomic(6, 9, 16'h631, 0), 0));
+    void'(send(random_atomic(6, 9, 16'h631, 1), 0));
+    wait_sent();
+    wait_cycles(4);
+
+    accepted_in_flush[6] = 0;
+    open_flush();
+    void'(send(random_atomic(6, 5, 16'h632, 0), 0));
+    for (int index = 0; index < 3; index++)
+      void'(send(random_atomic(6, 9, 16'h631, random.below(4)), 0));
+    for (int index = 0; index < HELD_DEPTH + 8; index++)
+      void'(send(random_atomic(6, 20 + index % 8, 16'h620, random.below(4)), 0, KIND_PLAIN, random.chance(50)));
+    waited = 0;
+    while (!flush_ack_seen && waited < REPLAY_FLUSH_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    $display("held_replay: flush acknowledged %0d cycles after flush_req", waited);
+    if (!flush_ack_seen)
+      model.fail($sformatf("held_replay: flush_ack not seen %0d cycles after flush_req", REPLAY_FLUSH_LIMIT));
+    check_held_full("held_replay", 6, 6);
+    finish_flush();
+    memory_timing(10, 10, 1, 2);
+    finish_case();
+  endtask
+
+  // held_stall
+  // Slice 1 holds 64 completions at flush_ack and cpl_ready falls with it for 2,000 cycles. Request R to
+  // slice 1 is transferred at the epoch advance of the next flush, so it is the last of that flush's
+  // closed epoch and waits for a held place until cpl_ready rises. That flush_ack must find R's result
+  // in the controllers, and every completion must come, in slot order.
+  localparam int STALL_CYCLES = 2000;
+
+  task automatic test_held_stall();
+    request_t request;
+    longint low_start;
+    longint ack_cycle;
+
+    memory_timing(10, 10, 1, 2);
+    warm_lines(1, 2, 40, 8, 16'h640);
+    flush_latency(300);
+    accepted_in_flush[1] = 0;
+    open_flush();
+    for (int index = 0; index < HELD_DEPTH; index++)
+      void'(send(random_atomic(1, 40 + index % 8, 16'h640, random.below(4)), 0, KIND_PLAIN, random.chance(50)));
+    quick_ack_drop(20);
+    wait_flush_ack();
+    cpl_ready_percent = 0;
+    low_start = cycle;
+    check_held_full("held_stall", 1, 1);
+    finish_flush(0);
+
+    request = atomic(OP_SWAP, SIZE_64, atomic_addr(1, 40, 16'h640, 2, SIZE_64, 1), random_operand());
+    flush_at_tag = send(request, 0);
+    flush_at_armed = 1;
+    for (int index = 0; index < 8; index++) begin
+      void'(send(random_atomic(1, 40 + index % 2, 16'h640, random.below(4)), 0, KIND_PLAIN, 1));
+      void'(send(random_atomic(2, 40 + index % 8, 16'h640, random.below(4)), 0, KIND_PLAIN, 1));
+    end
+
+    ack_cycle = -1;
+    while (cycle < low_start + STALL_CYCLES) begin
+      @(posedge clk);
+      if (flush_ack_seen && ack_cycle < 0)
+        ack_cycle = cycle;
+    end
+    cpl_ready_percent = 100;
+    $display("held_stall: %0d completions outstanding when cpl_ready rose, second flush_ack %s", model.outstanding_count(),
+             ack_cycle < 0 ? "after it" : $sformatf("%0d cycles into the stall", ack_cycle - low_start));
+    finish_flush();
+    flush_latency(4);
+    finish_case();
+  endtask
+
+  // held_same_line
+  // A same-line stream on slice 3 runs through a release. The stream starts at each of six offsets
+  // from the flush, with one or two extra held atomics, so that the held queue empties in each issue
+  // phase of the stream.
+  task automatic test_held_same_line();
+    memory_timing(10, 10, 1, 2);
+    warm_lines(3, 3, 44, 1, 16'h650);
+    for (int extra = 1; extra <= 2; extra++)
+      for (int offset = 0; offset < 6; offset++) begin
+        flush_latency(30);
+        open_flush();
+        for (int index = 0; index < extra; index++)
+          void'(send(random_atomic(3, 44, 16'h650, random.below(4)), 0, KIND_PLAIN, 1));
+        for (int index = 0; index < 60; index++)
+          void'(send(atomic(OP_FETCH_ADD, SIZE_64, atomic_addr(3, 44, 16'h650, index % 3 == 0 ? 2 : 1, SIZE_64, index),
+                            random_operand()), index == 0 ? 2 + offset : 2, KIND_PLAIN));
+        finish_flush(0);
+        wait_quiet();
+      end
+    flush_latency(4);
+    finish_case();
+  endtask
+
+  // log_epoch
+  // A previous-epoch replay records the epoch number in which it was accepted, and an atomic of the
+  // current epoch the current number, also across the wrap from 255 to 0
+  task automatic log_epoch_round(int slot);
+    request_t request;
+
+    memory_timing(200, 200, 1, 2);
+    request = atomic(OP_SWAP, SIZE_64, atomic_addr(2, slot, 16'h660, 0, SIZE_64, 0), random_operand());
+    void'(send(request, 0));
+    wait_sent();
+    wait_cycles(4);
+    flush();
+    wait_quiet();
+    check_log(2, 0, 4, 6);
+    memory_timing(10, 10, 1, 2);
+    void'(send(atomic(OP_SWAP, SIZE_64, atomic_addr(2, slot + 1, 16'h660, 1, SIZE_64, 0), random_operand()), 0));
+    wait_quiet();
+    check_log(2, 0, 4, 6);
+    check_log(2, 1, 5, 5);
+  endtask
+
+  task automatic test_log_epoch();
+    flush_latency(1);
+    repeat (4)
+      flush(0);
+    log_epoch_round(30);
+    while (model.epoch < 255)
+      flush(0);
+    log_epoch_round(40);
+    check_counters("after the epoch wrap");
+    flush_latency(4);
+    finish_case();
+  endtask
+
+  // powerfail_held
+  // A power failure 2 cycles after flush_ack with every held queue full and cpl_ready high: the host
+  // stops, ends the handshake, forces a flush and reads slice 0's whole undo log
+  localparam int POWERFAIL_FILL_LATENCY = 10;
+
+  task automatic test_powerfail_held();
+    int waited;
+    int holdup_limit;
+
+    memory_timing(POWERFAIL_FILL_LATENCY, POWERFAIL_FILL_LATENCY, 1, 2);
+    warm_lines(0, 7, 120, 8, 16'h670);
+    for (int index = 0; index < 240; index++)
+      void'(send(random_atomic(0, 120 + index % 8, 16'h670, random.below(4)), 0, KIND_PLAIN, random.chance(50)));
+    wait_quiet();
+
+    flush_latency(700);
+    for (int slice = 0; slice < 8; slice++)
+      accepted_in_flush[slice] = 0;
+    open_flush();
+    for (int index = 0; index < 8 * (HELD_DEPTH + 6); index++)
+      void'(send(random_atomic(index % 8, 120 + (index / 8) % 8, 16'h670, random.below(4)), 0, KIND_PLAIN,
+                 random.chance(50)));
+    quick_ack_drop(4);
+    wait_flush_ack();
+    wait_cycles(2);
+    source.delete();
+    check_held_full("powerfail_held", 0, 7);
+
+    // Forced flush
+    finish_flush(0);
+    open_flush();
+    waited = 0;
+    while (!flush_ack_seen && waited < FLUSH_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    holdup_limit = 17 * (POWERFAIL_FILL_LATENCY + 12) > 656 ? 17 * (POWERFAIL_FILL_LATENCY + 12) + 1024 : 656 + 1024;
+    $display("FIGURE powerfail_held_flush_cycles %0d", waited);
+    if (waited > holdup_limit)
+      model.fail($sformatf("forced flush took %0d cycles, over the hold-up figure of %0d", waited, holdup_limit));
+    finish_flush();
+    wait_quiet();
+    model.check(model.check_all_durable());
+
+    // Every hit of slice 0 wrote the log in the order of its completions, since no replay passed a held
+    // entry, so the model's order stands for the whole log
+    model.log_order_valid = 1;
+    for (int back = 0; back < LOG_DEPTH; back++)
+      check_log(0, back, 5, 5);
+    for (int back = 0; back < LOG_DEPTH; back += 32)
+      check_log(0, back, 0, 4);
+    finish_case(0);
+  endtask
+
+  // workload_flush
+  // The workload's traffic with two flushes 3,000 cycles apart; the stall cycles of the request link
+  // from each flush_req to 800 cycles after its flush_ack are reported
+  task automatic workload_flush_stall(int index);
+    stall_cycles = 0;
+    measuring = 1;
+    flush();
+    wait_cycles(800);
+    measuring = 0;
+    $display("FIGURE flush%0d_req_stall_cycles %0d", index, stall_cycles);
+  endtask
+
+  task automatic test_workload_flush();
+    int per_slice [8];
+    int churn [8];
+    int slice;
+    int line;
+    request_t request;
+
+    memory_timing(8, 8, 1, 2);
+    for (int index = 0; index < 24; index++)
+      for (slice = 0; slice < 8; slice++)
+        void'(send(atomic(OP_CAS, SIZE_128, atomic_addr(slice, 7 * index + 1, 16'h100 + index, index % 4, SIZE_128, 0),
+                          random_operand()), 1, KIND_PLAIN, 1));
+    wait_quiet();
+
+    memory_timing(40, 40, 2, 4);
+    flush_latency(250);
+    for (slice = 0; slice < 8; slice++) begin
+      per_slice[slice] = 0;
+      churn[slice] = 0;
+    end
+    for (int index = 0; index < 5600; index++) begin
+      slice = index % 8;
+      per_slice[slice]++;
+      if (per_slice[slice] % 16 == 0) begin
+        churn[slice]++;
+        request = atomic(OP_CAS, SIZE_128, atomic_addr(slice, 200 + churn[slice] % 4, 16'h4000 + churn[slice],
+                                                      (per_slice[slice] / 3) % 4, SIZE_128, 0), random_operand());
+      end else begin
+        line = random.below(24);
+        request = atomic(OP_CAS, SIZE_128, atomic_addr(slice, 7 * line + 1, 16'h100 + line, (per_slice[slice] / 3) % 4,
+                                                      SIZE_128, 0), random_operand());
+      end
+      void'(send(request, 0, KIND_PLAIN, per_slice[slice] % 4 != 0));
+    end
+    wait_cycles(300);
+    workload_flush_stall(1);
+    wait_cycles(2000);
+    workload_flush_stall(2);
+    flush_latency(4);
+    finish_case();
+  endtask
+
   // Settings that every case starts from
   function automatic void case_defaults(string name);
     int name_hash;
@@ -2938,7 +3281,8 @@ module pac_tb;
     case (name)
       "workload", "latency", "same_line", "random", "backpressure", "flush", "reset_core", "reset_fabric",
       "reset_min", "ahb", "slot", "powerfail", "evict_clean", "drain_epoch", "random_flush", "held_order",
-      "held_wait", "fabric_reset_log", "reset_edges", "flush_one_slice", "held_rebuild":
+      "held_wait", "fabric_reset_log", "reset_edges", "flush_one_slice", "held_rebuild", "held_full",
+      "held_replay", "held_stall", "held_same_line", "log_epoch", "powerfail_held", "workload_flush":
         return 1;
       default:
         return 0;
@@ -2968,6 +3312,13 @@ module pac_tb;
       "reset_edges": test_reset_edges();
       "flush_one_slice": test_flush_one_slice();
       "held_rebuild": test_held_rebuild();
+      "held_full": test_held_full();
+      "held_replay": test_held_replay();
+      "held_stall": test_held_stall();
+      "held_same_line": test_held_same_line();
+      "log_epoch": test_log_epoch();
+      "powerfail_held": test_powerfail_held();
+      "workload_flush": test_workload_flush();
     endcase
   endtask
 
