@@ -23,6 +23,9 @@ export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 export CORE_UTILIZATION = 53
+# The outline of the RTL freeze (release 1.0). Release 1.1's netlist, 66 flip-flops smaller,
+# came out 0.2% smaller at 53% (runs 18a to 18d), which changed the top's floorplan too.
+export SLICE_CORE_SIZE = 135.972 217.620
 export CORE_ASPECT_RATIO = 1.6
 export CORE_MARGIN = 1.0
 export PRE_FLOORPLAN_TCL = $(dir $(DESIGN_CONFIG))../scripts/floorplan.tcl
@@ -70,10 +73,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))../scripts/slice_pre_global
 export POST_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))../scripts/slice_global_route.tcl
 # The hold buffers at the memory pins and the strap pairs kept over the middle SRAM
 # pair leave one track over the adjusted capacity on three to six gcell edges, each
-# with free tracks left (runs 10 to 12). Release 1.1's netlist left 25 such edges in
-# the channel between write-buffer quarters 0 and 2, where run 17 had 9 (run 18a).
-# Up to 30 such tracks go on to detailed routing, which must then end with no violation.
-export SLICE_OVERFLOW_LIMIT = 30
+# with free tracks left (runs 10 to 12). Up to ten such tracks go on to detailed
+# routing, which must then end with no violation.
+export SLICE_OVERFLOW_LIMIT = 10
 export POST_DETAIL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))../scripts/slice_detail_route.tcl
 
 # Final report

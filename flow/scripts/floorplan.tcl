@@ -50,6 +50,14 @@ set row_height [$site getHeight]
 set core_width [expr {int(round(sqrt($core_target / $aspect) * $microns / $site_width)) * $site_width}]
 set core_height [expr {int(round($core_width * $aspect / $row_height)) * $row_height}]
 
+# The outline stays the one set at RTL freeze, which the top's floorplan and the hand-off
+# views carry, whatever the netlist's area comes to later.
+if {[info exists ::env(SLICE_CORE_SIZE)]} {
+  lassign $::env(SLICE_CORE_SIZE) fixed_width fixed_height
+  set core_width [expr {int(round($fixed_width * $microns / $site_width)) * $site_width}]
+  set core_height [expr {int(round($fixed_height * $microns / $row_height)) * $row_height}]
+}
+
 # Core origin on the M1 track grid and the row grid, so the M2 track pattern of
 # the platform lines up with the rows.
 set margin [expr {int(ceil($::env(CORE_MARGIN) * $microns))}]
