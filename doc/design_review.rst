@@ -153,10 +153,9 @@ Release 1.1 registers the spine's signals beside each slice column (plan, sectio
 Before its RTL was written, the changed specification was reviewed again from the requirements and
 the two specifications alone, working cycle by cycle through the ready path at full rate,
 backpressure from ``cpl_ready``, flush and power-fail sequences in flight, and each reset alone in
-mid-transfer. Rows C1 to C8 are its findings. Runs named ``extra:NAME`` belong to the extra benches
-under ``tests/bench``, which signoff counts for coverage and mutants but not at a release. All of
-them pass on the release 1.1 RTL except ``extra:held_rebuild``, which found a fault in the slice
-(row C8).
+mid-transfer. Rows C1 to C8 are its findings. The cases named were first written in a second
+bench and are now cases of the main testbench. ``held_rebuild`` found a fault in the slice (row C8),
+which release 1.1 fixes (section Release 1.1 held-completion review).
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +174,10 @@ them pass on the release 1.1 RTL except ``extra:held_rebuild``, which found a fa
      - The register file already drops such an answer (it waits for it, discards it and raises no
        acknowledge) before it takes the next request. The interface specification now says so
        (section Fabric reset alone).
-     - ``extra:fabric_reset_log`` (``hresetn`` at each ``hclk`` edge of undo-log reads, then an access)
+     - ``fabric_reset_log`` (``hresetn`` at each ``hclk`` edge of undo-log reads, then an access).
+       The case does not reach the slow answer itself: every log read of the testbench was answered
+       within 7 ``hclk`` edges, and planted faults in the dropping logic passed every run. The
+       protection rests on the register file's code and is not shown by a run.
    * - C2
      - The two slices of a column share one readback word since release 1.1, so two reads outstanding
        in one column could meet in it, although the rule allowed one per slice.
@@ -183,14 +185,15 @@ them pass on the release 1.1 RTL except ``extra:held_rebuild``, which found a fa
      - One log read outstanding in the whole block (the register file's state machine), stated in the
        interface specification, section Slice ports. The column register selects by ``log_rd_done``.
      - assertions in the column register (never two requests or two answers in one column),
-       ``ahb``, ``extra:fabric_reset_log``
+       ``ahb``, ``fabric_reset_log`` (two reads never meet in the testbench, so the assertions
+       guard the rule rather than a run)
    * - C3
      - "Low while ``rst_n`` is low" cannot hold at the first edges, since the registers reset
        synchronously and the slices take the reset a cycle later through their column register.
      - medium
      - The interface specification gives the first edge after ``rst_n`` falls from which each output
        is low, and that a request transferred at the first edge is lost.
-     - ``reset_core``, ``extra:reset_edges`` (each output checked from its stated edge)
+     - ``reset_core``, ``reset_edges`` (each output checked from its stated edge)
    * - C4
      - The plan's verification figures were release 1.0's (hit latency 9 and 10), and its cycle count
        through the slice did not match the pipeline table.
@@ -219,27 +222,127 @@ them pass on the release 1.1 RTL except ``extra:held_rebuild``, which found a fa
      - Markers are per-slice flags sent beside requests, so the epoch edge costs a link cycle only when
        the requests around it go to one slice (up to two cycles). The plan says so (section Flush
        under load).
-     - ``workload`` (flush under the sustained workload), ``extra:flush_one_slice``
+     - ``workload`` (flush under the sustained workload), ``flush_one_slice``
    * - C8
      - After a release, new atomics keep writing the undo log while up to 64 held completions wait to
        be rebuilt from it, so an entry could be overwritten before its completion is rebuilt.
      - medium
-     - Predates release 1.1 and lies in the slice, which this release does not change. The case is
-       run against the slice as released. No log entry was overwritten in it, but it found another
-       fault of the held queue: an atomic parked across a later flush marker no longer counts as
-       held-bound, reserves the output queue directly and completes ahead of older atomics of its
-       slot still waiting in the held queue. The same run fails on the release 1.0 RTL. Open, and
-       listed in the pending list (coverage and mutants) until the slice is changed.
-     - ``extra:held_rebuild`` (held queue full, traffic continuing after the release), which fails;
-       ``extra:held_order`` (two atomics to one slot across two flushes), which fails
+     - No log entry was overwritten, but the case found a fault of the held queue: an atomic parked
+       across a later flush marker no longer counted as held-bound, reserved the output queue and
+       completed ahead of older atomics of its slot still held (also on release 1.0). Release 1.1
+       takes a marker only with the held queue empty (row M3 of the plan), and bounds the log writes
+       between a held entry's own write and its rebuild at 63 + ``FWD_DEPTH``, which an assertion
+       checks in every run.
+     - ``held_rebuild`` (held queue full, traffic continuing after the release), ``held_order`` (two
+       atomics to one slot across two flushes), both failing on the released slice; the
+       ``held_log_kept`` assertion
+
+Release 1.1 held-completion review
+==================================
+
+The fix of row C8 changed the held-completion rule of the slice (plan, section Held completions and
+the epoch). Before its RTL was written, the changed specification was reviewed again from the
+requirements and the two specifications alone, working cycle by cycle through a parked atomic
+across one and two markers, the held queue full at a marker, a release while ``cpl_ready`` is low,
+back-to-back flushes with same-line atomics, a power-fail sequence during a release, and each reset
+alone in mid-release. The review found no case in which a completion passes an earlier one of its
+slot, and ten gaps in the text, rows D1 to D10. Each was settled in the specification, and each has
+a case of the testbench. The cases that the review found sound (a parked atomic across one or two
+markers, both resets alone in mid-release, the log's readback after a forced flush) are covered by
+``held_order``, ``reset_core``, ``reset_fabric`` and ``powerfail_held``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - "Flush pending" in the slice was not defined. Read as starting when the marker beat arrives,
+       the last flush's held completions stop leaving, the waiting marker is never taken and the next
+       flush never ends.
+     - high
+     - In the slice a flush is pending from taking the marker until ``release_held``; held
+       completions keep leaving while a marker waits.
+     - ``held_full`` (second flush raised as early as allowed, with full held queues and requests
+       queued to every slice; watchdog on its ``flush_ack``)
+   * - D2
+     - The wait bound named "held" completions, which cannot be seen at the ports, and the port
+       reading of it failed: the last of six queued requests behind a full held queue and eight
+       replays leaves about 656 cycles after ``flush_ack``.
+     - medium
+     - The bound covers every new-epoch request transferred before ``flush_ack`` rises: 700 cycles
+       with ``cpl_ready`` high after ``flush_ack`` or, for a miss, its line's last fill beat.
+     - ``held_full`` (every slice full at ``flush_ack``, with ``cpl_ready`` high and random); the
+       reference model's wait check in every run (largest 610 cycles)
+   * - D3
+     - What a replay does when the held queue is full, and which miss the engine serves, were not
+       stated; one allowed reading deadlocks a pending flush.
+     - medium
+     - A replay that would need a held place is not eligible while all 64 are taken, so other
+       replays and any parked miss go on; a new-epoch miss served first delays the drain by one fill.
+     - ``held_replay`` (old-epoch misses on two slots, then a new-epoch miss and a full held queue)
+   * - D4
+     - The cost of a waiting marker was understated: at the link's full rate the backlog of held
+       completions does not shrink, and every later flush stalls the link.
+     - low
+     - The plan gives the estimate and the measured figure (517 stall cycles for the second of two
+       flushes under the workload).
+     - ``workload_flush`` (figures ``flush1_req_stall_cycles`` and ``flush2_req_stall_cycles``)
+   * - D5
+     - The log bound of 80 writes held only at ``FWD_DEPTH`` = 8; at 32 a valid trace makes 95 and
+       the assertion would fire.
+     - low
+     - The bound is 63 + ``FWD_DEPTH``, and the assertion takes it from the parameter.
+     - ``held_log_kept`` in every run at depth 8. At depth 32 the testbench passed once on a scratch
+       copy of the RTL, without that depth's worst case; not part of sign-off.
+   * - D6
+     - A one-bit epoch in the slice cannot give the log's eight-bit epoch number.
+     - low
+     - The slice counts its markers in eight bits and logs the count, or the count less one for a
+       previous-epoch replay; the tables keep the parity.
+     - ``log_epoch`` (a previous-epoch replay and a current atomic, also across the wrap from 255
+       to 0)
+   * - D7
+     - The plan cited a model-check trace that the models did not show.
+     - low
+     - The pipeline model covers the held and output queues and two or three flushes and shows the
+       trace on the released rule (finding M3).
+     - ``make model``, ``make model-released``
+   * - D8
+     - The power-fail hold-up left out the forced marker's wait for full held queues.
+     - low
+     - The hold-up is max(656, 17 (*L* + 12)) + 1,024 cycles, and step 2 of the power-fail sequence
+       reads "if a flush handshake is in progress".
+     - ``powerfail_held`` (605 cycles from the forced ``flush_req`` to ``flush_ack``, then all 256
+       log entries of a slice read back)
+   * - D9
+     - "Old-epoch requests are never blocked" and "old-epoch completions are never held" no longer
+       held as written: a request of the next flush's closed epoch can wait behind the last flush's
+       held completions.
+     - low
+     - The texts now speak of the epoch that the pending flush closes, and say that such requests
+       queue behind the previous flush's held completions.
+     - ``held_stall`` (``cpl_ready`` low for 2,000 cycles with a second flush started)
+   * - D10
+     - The rule table's "held queue empty" could be read as "no stored entry", under which a
+       same-line atomic issued as the last entry leaves passes the one reserved before it.
+     - low
+     - The table uses the marker's definition: no entry, no reservation, no rebuild.
+     - ``held_same_line`` (a same-line stream through twelve releases at six offsets)
 
 Model checks
 ============
 
 The flush protocol and the slice pipeline were model-checked in Murphi before their RTL was written,
 at the smallest sizes at which requests collide. The models and their results are described in the
-document Model checks. They found the two faults below, and the specification was settled to remove
-them before the RTL was written.
+document Model checks. They found the first two faults below, and the specification was settled to
+remove them before the RTL was written. The third was found by the testbench in release 1.1's first
+build; the pipeline model, extended to the held queue and several flushes, then showed it on the
+released rule.
 
 .. list-table::
    :header-rows: 1
@@ -268,3 +371,11 @@ them before the RTL was written.
      - Any match of the line from the drain read to the last beat (inclusive), and any atomic of the
        line in the pipeline at the read, keeps the line dirty in the new epoch.
      - slice pipeline model check, ``flush`` (new-epoch atomics at each offset around the drain read)
+   * - M3
+     - Atomic D misses and parks in flush 1's new epoch while older atomics B and C of its slot are
+       held. After the release B is rebuilt, and marker 2 is taken while C is still held. D's fill
+       lands, D counts as previous-epoch, takes an output place and leaves ahead of C.
+     - high
+     - A slice takes a marker only with its held queue empty, and held entries keep no epoch.
+     - ``make model-released`` (the trace), ``make model`` (the new rule), ``held_order``,
+       ``held_rebuild``, ``held_full``
