@@ -133,7 +133,7 @@ Targets
    * - Release 1.1: the top's own power in the workload below release 1.0's 10.913 mW
      - Release 1.1
      - sign-off ``goals`` on the top
-     - ``power_mw``
+     - ``top_own_power_mw`` (``power_mw`` less ``macro_power_mw``)
    * - Release 1.1: each of the 20 spine pin groups at least 50 ps inside the slice's budget
      - Release 1.1
      - ``make check-budgets``
@@ -145,6 +145,10 @@ Targets
 
 Notes
 =====
+
+``scripts/check_targets.py`` reads the pending list as sign-off does: an item whose
+``targets:ITEM`` row is listed there and fails is reported as open and does not fail the check, and
+a listed item that passes fails it, so that the row is removed.
 
 The SRAM power is read from the table that the sign-off command's power check writes
 (``power/instances.tsv`` of the slice's run). That table holds the timer's figure alone. The command
