@@ -235,16 +235,31 @@ OWN_CHECKS = check-floorplan check-m6-bands check-top-floorplan check-sram-clock
 	scan-sim-pac_slice scan-sim-pac_top check-slvt check-sram-power flat-timing check-budgets check-targets
 
 SIGNOFF_CORES ?= 14
-# SIGNOFF_FLAGS=--release applies the release bars, under which nothing may be open
-SIGNOFF_FLAGS ?=
+# A run records its figures in runs/signoff.csv. SIGNOFF_FLAGS=--release applies the release
+# bars instead, under which nothing may be open and the figures are compared with the record,
+# so a release is made after 'make record'.
+SIGNOFF_FLAGS ?= --record
 
 signoff: views-pac_slice views-pac_top
 	status=0; \
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) --record $(SIGNOFF_FLAGS) signoff/pac_slice.toml || status=1; \
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) --record $(SIGNOFF_FLAGS) signoff/pac_top.toml || status=1; \
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/pac_slice.toml || status=1; \
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/pac_top.toml || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; done; \
 	exit $$status
+
+# The record's figures alone, from the checks that give them, both levels side by side
+RECORD_CHECKS = bench,size,placement,routing,power,slack,constrained,exceptions
+RECORD_CORES ?= 7
+
+.PHONY: record
+record: views-pac_slice views-pac_top
+	$(SIGNOFF) run -j $(RECORD_CORES) --only $(RECORD_CHECKS) --record --out build/signoff/pac_slice_record \
+		signoff/pac_slice.toml > build/signoff_record_pac_slice.log 2>&1 & slice=$$!; \
+	$(SIGNOFF) run -j $(RECORD_CORES) --only $(RECORD_CHECKS) --record --out build/signoff/pac_top_record \
+		signoff/pac_top.toml > build/signoff_record_pac_top.log 2>&1; top=$$?; \
+	wait $$slice; slice=$$?; tail -n 3 build/signoff_record_pac_slice.log build/signoff_record_pac_top.log; \
+	[ $$slice -eq 0 ] && [ $$top -eq 0 ]
 
 $(HANDOFF)/SHA256SUMS:
 	$(MAKE) --no-print-directory handoff

@@ -474,10 +474,10 @@ judge pins [expr {[llength $pin_problems] == 0}] \
 
 # Scan: every flop a scan flop on four chains, one clock, enables buffered
 proc is_buffer {inst} {
-  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+  regexp {^(BUF|INV|HB|CKBUF|CKINV)} [[$inst getMaster] getName]
 }
 proc is_inverter {inst} {
-  regexp {^INV} [[$inst getMaster] getName]
+  regexp {^(INV|CKINV)} [[$inst getMaster] getName]
 }
 
 # Loads of a net, followed through buffers and inverters
