@@ -47,6 +47,12 @@ Run  Level  Stage reached                WNS (ps)  TNS (ps)  Hold (ps)   Overflo
 17   slice  full sign-off, make signoff  +43.8     0         +1.35 (FF)  9 tracks   0 (deck)    43,100 cells, OPEN (coverage, mutants)
 17   top    full sign-off, make signoff  +50.5     0         +6.2 (FF)   0          0 (deck)    24,050 cells, FAIL (own-power goal
                                                                                                 as then set), OPEN otherwise
+18a  slice  global route (new netlist)   +29.5     0         +6.0 (FF)   25 tracks  not run     stopped at the gate (10)
+18b  top    global route (5% reserve)    +13.6     0         +2.4 (FF)   1 track    not run     stopped at the gate (0)
+18c  top    GDS (no reserve)             +37.8     0         +7.3 (FF)   0          0 (router)  24,476 cells; out_valid budget 14.3 ps
+18e  top    GDS (attempt 2)              +26.7     0         +5.4 (FF)   0          0 (router)  21,993 cells, sign-off slack
+18f  slice  GDS (freeze outline)         +40.5     0         +3.6        2 tracks   0 (router)  42,707 cells, sign-off slack
+18f  top    GDS (attempt 2, slice 18f)   +69.6     0         +4.7        0          0 (router)  21,960 cells, sign-off slack
 ===  =====  ===========================  ========  ========  ==========  =========  ==========  =============================
 
 Each decision is recorded beside this table (``rNN_*.rst``).

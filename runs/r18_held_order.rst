@@ -93,9 +93,29 @@ pending list with the best figures, counted as three attempts.
 Results
 -------
 
-Filled in from the release run below.
+Run 18f is the flow of commit 419bf72: the slice on its freeze outline and attempt 2 at the top.
+Slack is sign-off's (``signoff run --only parasitics,slack``); the rest is from the flow's reports
+and the project's scripts.
+
+==========================================  ==================  ==================
+Figure                                      Run 17              Run 18f
+==========================================  ==================  ==================
+Slice setup SS; hold (worst corner)         +43.8; +1.35 ps     +40.5; +3.6 ps
+Slice cells; global-route overflow          43,100; 9 tracks    42,707; 2 tracks
+Top setup SS; hold (worst corner)           +50.5; +6.2 ps      +69.6; +4.7 ps
+Top's own cells (goal 23,000)               24,050              21,960
+Inserted: request bus; completion columns   2,041; 2,040        1,285; 1,432
+Top SLVT share                              4.20%               0.02%
+Spine budgets, worst group                  +99.0 ps            +64.8 ps (out_valid)
+Top overflow; router violations             0; 0                0; 0
+==========================================  ==================  ==================
 
 What was not run
 ----------------
 
-Filled in from the release run below.
+The release runs were not made. ``signoff run --release`` refuses ``--record`` in the same run, so
+the record's figures must come first (``make record``); the first try of the release on a clean
+clone stopped on that and on the floorplan check, which did not follow a scan chain through a
+clock inverter that the placer's repair had used (fixed). DRC, LVS, power, IR, gate-level
+simulation, flat timing, scan shift and the hand-off views were not run on run 18f's layouts;
+build 18's slice (its smaller outline) passed every layout check of sign-off.
