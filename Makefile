@@ -236,13 +236,26 @@ OWN_CHECKS = check-floorplan check-m6-bands check-top-floorplan check-sram-clock
 
 SIGNOFF_CORES ?= 14
 # A run records its figures in runs/signoff.csv. SIGNOFF_FLAGS=--release applies the release
-# bars instead, under which nothing may be open and the figures are compared with the record,
-# so a release is made after 'make record'.
+# bars instead, under which nothing may be open and the figures are compared with the record.
+# The top's power holds the slices' power only once the slice's whole run has passed, so a
+# release goes: make record, make signoff-pac_slice SIGNOFF_FLAGS=--release, make
+# record-top-power, make signoff-pac_top SIGNOFF_FLAGS=--release (the record committed after
+# each record step).
 SIGNOFF_FLAGS ?= --record
 
-signoff: views-pac_slice views-pac_top
+.PHONY: signoff signoff-pac_slice signoff-pac_top
+signoff:
 	status=0; \
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/pac_slice.toml || status=1; \
+	$(MAKE) --no-print-directory signoff-pac_slice || status=1; \
+	$(MAKE) --no-print-directory signoff-pac_top || status=1; \
+	exit $$status
+
+signoff-pac_slice: views-pac_slice
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/pac_slice.toml
+
+# The top's run, then the hand-off views and the own checks, which read both levels' runs
+signoff-pac_top: views-pac_slice views-pac_top
+	status=0; \
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/pac_top.toml || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; done; \
@@ -252,7 +265,7 @@ signoff: views-pac_slice views-pac_top
 RECORD_CHECKS = bench,size,placement,routing,power,slack,constrained,exceptions
 RECORD_CORES ?= 7
 
-.PHONY: record
+.PHONY: record record-top-power
 record: views-pac_slice views-pac_top
 	$(SIGNOFF) run -j $(RECORD_CORES) --only $(RECORD_CHECKS) --record --out build/signoff/pac_slice_record \
 		signoff/pac_slice.toml > build/signoff_record_pac_slice.log 2>&1 & slice=$$!; \
@@ -260,6 +273,13 @@ record: views-pac_slice views-pac_top
 		signoff/pac_top.toml > build/signoff_record_pac_top.log 2>&1; top=$$?; \
 	wait $$slice; slice=$$?; tail -n 3 build/signoff_record_pac_slice.log build/signoff_record_pac_top.log; \
 	[ $$slice -eq 0 ] && [ $$top -eq 0 ]
+
+# The top's power with the slices' share, once the slice's whole run has passed
+record-top-power: views-pac_top
+	python3 -c "import json,sys; v=json.load(open('$(SLICE_SIGNOFF)/report.json')).get('verdict'); \
+		sys.exit(0 if v == 'PASS' else 'record-top-power: the slice run at $(SLICE_SIGNOFF) says %s, not PASS' % v)"
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) --only power --record --out build/signoff/pac_top_power_record \
+		signoff/pac_top.toml
 
 $(HANDOFF)/SHA256SUMS:
 	$(MAKE) --no-print-directory handoff
