@@ -37,7 +37,7 @@ pac_top,exceptions,14
 pac_top,hold_slack_ns,0.004717
 pac_top,max_delays_ns,1.111
 pac_top,period_ns,1.111
-pac_top,power_mw,7.83613
+pac_top,power_mw,194.106
 pac_top,setup_slack_ns,0.069602
 pac_top,synth_cells,11854
 pac_top,timed_endpoints,32521
