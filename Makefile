@@ -274,11 +274,12 @@ record: views-pac_slice views-pac_top
 	wait $$slice; slice=$$?; tail -n 3 build/signoff_record_pac_slice.log build/signoff_record_pac_top.log; \
 	[ $$slice -eq 0 ] && [ $$top -eq 0 ]
 
-# The top's power with the slices' share, once the slice's whole run has passed
+# The top's power with the slices' share, and the goal on its own power, once the slice's whole
+# run has passed
 record-top-power: views-pac_top
 	python3 -c "import json,sys; v=json.load(open('$(SLICE_SIGNOFF)/report.json')).get('verdict'); \
 		sys.exit(0 if v == 'PASS' else 'record-top-power: the slice run at $(SLICE_SIGNOFF) says %s, not PASS' % v)"
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) --only power --record --out build/signoff/pac_top_power_record \
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) --only power,goals --record --out build/signoff/pac_top_power_record \
 		signoff/pac_top.toml
 
 $(HANDOFF)/SHA256SUMS:
