@@ -41,4 +41,5 @@ pac_top,power_mw,194.106
 pac_top,setup_slack_ns,0.069602
 pac_top,synth_cells,11854
 pac_top,timed_endpoints,32521
+pac_top,top_own_power_mw,7.83613
 pac_top,wire_length_um,577475
