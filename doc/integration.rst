@@ -36,6 +36,9 @@ Changes from release 1.0
   cycles after ``flush_ack`` (after its fill for a miss), counting cycles with ``cpl_ready`` high.
   The power-fail hold-up figure grows for short fill latencies (specification, section Power-fail
   hold-up).
+* Clock insertion. The mean arrival of ``clk`` at the block's registers, from which every port
+  budget counts, moved from 0.490 to 0.537 ns at SS (0.309 to 0.341 ns at FF), because the top now
+  drives each slice's clock through two buffers (section Clocks and resets).
 * The undo log's format, the registers, the pins and the budgets at the block's ports are
   unchanged.
 
@@ -112,9 +115,9 @@ The current is that power over 0.63 V, and each net has 60 bumps.
 ====================================  ===========  ====================  ==================================
 Level                                 Workload     1.25 times workload   Run
 ====================================  ===========  ====================  ==================================
-Slice, each                           23.75 mW     29.69 mW              sign-off of run 15b
-Whole block, eight slices included    200.94 mW    251.18 mW             sign-off of run 15b
-Whole block, current                  319 mA       399 mA                derived, about 6.6 mA per bump at
+Slice, each                           23.28 mW     29.10 mW              sign-off of run 18r
+Whole block, eight slices included    194.11 mW    242.64 mW             sign-off of run 18r
+Whole block, current                  308 mA       385 mA                derived, about 6.4 mA per bump at
                                                                          1.25 times the workload
 ====================================  ===========  ====================  ==================================
 
@@ -130,16 +133,18 @@ the board. Their drop must come from the chip's own budget.
 =====================================  ============  ============  ============================
 Figure                                 VDD           VSS           Run
 =====================================  ============  ============  ============================
-Slice, workload (budget 0.4%)          0.154%        0.159%        sign-off of run 15b
-Top, workload (budget 2.0%)            1.152%        1.220%        sign-off of run 15b
-Both levels, workload, at one point    1.306%        1.379%        whole-die map of run 15b
-Both levels, 1.25 times workload       1.632%        1.724%        whole-die map of run 15b
-Worst of each level added, 1.25 times  1.72%         1.72%         ``make check-targets``
+Slice, workload (budget 0.4%)          0.146%        0.137%        sign-off of run 18r
+Top, workload (budget 2.0%)            1.124%        1.195%        sign-off of run 18r
+Both levels, workload, at one point    1.270%        1.331%        whole-die map of run 18r
+Both levels, 1.25 times workload       1.587%        1.664%        whole-die map of run 18r
+Worst of each level added, 1.25 times  1.675%        1.675%        ``make check-targets`` (18r)
 =====================================  ============  ============  ============================
 
-The block uses at most 1.72% of the 3% today, which leaves 1.28% (8.0 mV) unused. That margin is
-measured, not budgeted, and it rests on SRAM power estimates (section Estimates), so the chip should
-not count on it. The document Power grid gives both grids and the IR maps.
+The block uses at most 1.675% of the 3% in run 18r (the check adds the worse rail of each level, the
+slice's VDD and the top's VSS, so the figure stands for both rails), which leaves 1.325%, 8.3 mV of
+0.63 V, unused. That margin is measured, not budgeted, and it rests on SRAM power estimates (section
+Estimates), so the chip should not count on it. The document Power grid gives both grids and the IR
+maps.
 
 Clocks and resets
 =================
@@ -160,16 +165,17 @@ both        as above, in mode ``shift``  10 ns     every scan chain of its domai
 The top's tree on ``clk`` treats each slice as a sink with the insertion delay of the slice's own
 tree. The clock ports have no port buffer. Every port budget below counts from the mean clock
 arrival at the block's registers, not from the clock pin, so the chip's clock tree should treat each
-clock pin as having that insertion delay. The sign-off run of run 15b measured it as follows.
+clock pin as having that insertion delay. The sign-off run of run 18r (release 1.1) measured it as
+follows (run 15b, release 1.0: ``clk`` 0.490, 0.375 and 0.309 ns).
 
 ==========  ========  ========  ========
 Clock       SS        TT        FF
 ==========  ========  ========  ========
-``clk``     0.490 ns  0.375 ns  0.309 ns
-``hclk``    0.161 ns  0.124 ns  0.103 ns
+``clk``     0.537 ns  0.413 ns  0.341 ns
+``hclk``    0.148 ns  0.112 ns  0.092 ns
 ==========  ========  ========  ========
 
-The same run measured 55.0 ps of clock skew, and 28.7 ps of skew among the port registers.
+The same run measured 36.9 ps of clock skew, and 20.9 ps of skew among the port registers.
 
 Resets
 ------
@@ -280,15 +286,15 @@ The block has 35 scan chains, which run in mode ``shift`` with both clocks at 10
 *k* is chain *k* of slice *i*. No chain crosses a clock domain.
 
 ===========  ======  ======================  =========================================
-Chains       Clock   Flip-flops (run 15b)    Inverting from ``scan_in`` to ``scan_out``
+Chains       Clock   Flip-flops (run 18r)    Inverting from ``scan_in`` to ``scan_out``
 ===========  ======  ======================  =========================================
-0 to 31      clk     3,798 or 3,799 each     4\ *i* + 1 to 4\ *i* + 3 invert, 4\ *i* does not
-32, 33       clk     1,407 and 1,408         32 inverts, 33 does not
+0 to 31      clk     3,782 or 3,783 each     4\ *i* + 3 inverts, 4\ *i* to 4\ *i* + 2 do not
+32, 33       clk     2,147 and 2,148         32 inverts, 33 does not
 34           hclk    55                      yes
 ===========  ======  ======================  =========================================
 
-A full load takes 3,799 shift cycles, 38 us at 100 MHz. The scan shift simulation of the routed
-top of run 15b (``make scan-sim-pac_top``) shifted twice 7,854 cycles through all 35 chains, around
+A full load takes 3,783 shift cycles, 38 us at 100 MHz. The scan shift simulation of the routed
+top of run 18r (``make scan-sim-pac_top``) shifted twice 7,822 cycles through all 35 chains, around
 one capture, and passed.
 
 ``scan_en`` high shifts, and a rising edge with ``scan_en`` low captures. ``rst_n`` and ``hresetn``
@@ -314,7 +320,7 @@ port-buffer strips. A count over the routed top's DEF of run 13c found 235 such 
 slice outlines on M7 (about 52 mm of wire), 166 of them carrying the slices' completion data. Since
 run 14 the top's cells that were off the rows go to the nearest row band in the spine instead of
 the strip beyond a slice, which removed the cause of those crossings. The same count over the
-routed top of run 16r (release 1.1) finds 16 nets with wire inside a slice outline, each about
+routed top of run 16r (the column stage) finds 16 nets with wire inside a slice outline, each about
 220 um on M7 (3.5 mm in all, and 132 um of M5 where they change layer): the eight
 ``mem<i>_flush_req`` and eight ``mem<i>_flush_ack`` paths between the sequencer and their ports. The chip routes
 nothing over the block, since the top's abstract blocks M1 to M9.
@@ -328,7 +334,7 @@ The kit's SRAM models have a typical view only, so every figure that rests on th
   its timing views are written from the same models. Every slack through an SRAM, in the slice or
   across the hierarchy, is an estimate.
 * SRAM power. Each 256x128 SRAM draws about 3.0 mW (its model's figure plus a 0.45 mW adder) and
-  each 256x64 SRAM about 2.6 mW. The SRAMs make up about three quarters of each slice's 23.75 mW, so
+  each 256x64 SRAM about 2.6 mW. The SRAMs make up about three quarters of each slice's 23.28 mW (run 18r), so
   every power figure above is an estimate.
 * Static drop. Every IR figure rests on that power.
 
@@ -337,24 +343,28 @@ The workload's activity comes from a simulation without cell delays, so glitch p
 Results
 =======
 
-The figures below come from run 15b (``make signoff`` from a clean checkout of commit ebc1d1f):
-the sign-off runs of the routed slice and top and the project's own checks on the same layouts, as listed in the README's table of targets and
-results. Slack is at SS for setup and at SS and FF for hold, with 5% OCV.
+The figures below come from run 18r, the release runs of release 1.1 on a clean checkout with an
+empty build folder (commit a175eef): the sign-off runs of the routed slice and top under
+``--release`` and the project's own checks on the same layouts, as listed in the README's table of
+targets. Slack is at SS for setup and at SS and FF for hold, with 5% OCV. Release 1.0's figures (run
+15b) stand beside them.
 
-==========================================  ============================  =====================
-Figure                                      Result                        Run
-==========================================  ============================  =====================
-Sign-off verdict, slice and top             SIGNOFF PASS at both          sign-off, 15b
-Setup slack, top (slice views)              +23.2 ps                      sign-off, 15b
-Hold slack, top, SS and FF                  +44.0 and +14.1 ps            sign-off, 15b
-Flat setup slack, ``func`` and ``shift``    +28.3 and +373.3 ps           flat timing, 15b
-Flat hold slack, SS and FF                  +25.2 and +9.3 ps             flat timing, 15b
-Setup and hold slack, slice                 +43.8, +25.2 and +1.35 ps     sign-off, 15b
-Die area, top                               295,206 um2                   sign-off, 15b
-DRC, top                                    0 beyond stock classes        sign-off, 15b
-LVS, top                                    pass                          sign-off, 15b
-Scan shift, 35 chains at 100 MHz            pass                          scan-sim, 15b
-==========================================  ============================  =====================
+==========================================  ============================  ============================
+Figure                                      Release 1.1 (run 18r)         Release 1.0 (run 15b)
+==========================================  ============================  ============================
+Sign-off verdict, slice and top             SIGNOFF PASS at both          SIGNOFF PASS at both
+Setup slack, top (slice views)              +69.6 ps                      +23.2 ps
+Hold slack, top, SS and FF                  +28.5 and +4.7 ps             +44.0 and +14.1 ps
+Flat setup slack, ``func`` and ``shift``    +57.5 and +461.4 ps           +28.3 and +373.3 ps
+Flat hold slack, SS and FF                  +23.0 and +3.6 ps             +25.2 and +9.3 ps
+Setup and hold slack, slice                 +40.5, +23.0 and +3.6 ps      +43.8, +25.2 and +1.35 ps
+Power, each slice and the top (est.)        23.28 and 194.11 mW           23.75 and 200.94 mW
+Static IR drop, top, VDD and VSS (est.)     1.124% and 1.195%             1.152% and 1.220%
+Die area, top                               295,206 um2                   295,206 um2
+DRC, top                                    0 beyond stock classes        0 beyond stock classes
+LVS, top                                    pass                          pass
+Scan shift, 35 chains at 100 MHz            pass                          pass
+==========================================  ============================  ============================
 
 Rebuilding the views
 ====================
@@ -362,7 +372,7 @@ Rebuilding the views
 The slice is built first, because the top's flow reads the slice's abstract and timing views.
 The netlists and parasitics come from each level's sign-off run. ``make signoff`` runs every step
 in order, both sign-off runs and the project's own checks included. The top's full sign-off run
-takes about two hours.
+takes about 70 minutes at ``-j 14``.
 
 ===================================  ==============================  ==========================================
 View                                 Target                          Written to
@@ -386,9 +396,8 @@ Open points
 
 The README's status lists every open item. Two of them concern the chip team.
 
-* Three pins of the top's repair buffers on wires that cross a slice are over the 0.32 ns slew limit
-  at SS, and the port buffer of ``mem2_flush_ack`` was taken out by the setup repair on the routed
-  top. Both need the top routed again.
-* The top's request bus from its west-edge register to the far slices meets timing only on the
-  slack inside the slices' views. It lies wholly inside the block, and flat timing of the top with
-  all eight slices checks it.
+* The slice's hold slack at FF is +3.6 ps on its own. Flat timing of the top with all eight slices
+  (``make flat-timing``) is the check across the hierarchy; the chip's own flat timing should keep
+  an eye on the slices' request and completion pins at FF.
+* The top's flow ran without the router's crosstalk repair, and the sign-off command checks no
+  crosstalk. A chip that signs off crosstalk should analyse the block's nets over the slices.

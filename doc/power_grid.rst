@@ -84,43 +84,43 @@ drop figure below rests on them and is an estimate, marked (est.).
 ====================================  ============  ============  ============  ==========================
 Level                                 Power (est.)  VDD (est.)    VSS (est.)    Share of the budget
 ====================================  ============  ============  ============  ==========================
-Slice (each of eight)                 23.75 mW      0.154%        0.159%        0.4%
-Top, eight slices included            200.94 mW     1.152%        1.220%        2.0%
-Both levels, workload power           --            1.306%        1.379%        2.4%
-Both levels, 1.25 times that          --            1.632%        1.724%        3% (the requirement)
+Slice (each of eight)                 23.28 mW      0.146%        0.137%        0.4%
+Top, eight slices included            194.11 mW     1.124%        1.195%        2.0%
+Both levels, workload power           --            1.270%        1.331%        2.4%
+Both levels, 1.25 times that          --            1.587%        1.664%        3% (the requirement)
 ====================================  ============  ============  ============  ==========================
 
-The slice's figures come from its full sign-off run of run 15b (``make signoff`` from a clean
-checkout of commit ebc1d1f), fed over its 48 M6 pin shapes on each net as the top's M7 straps feed
-them. The top's figures come from the top's full run of the same ``make signoff``, which runs after
-the slice's, so that each slice counts with the 23.75 mW of its own run (a top run made while the
-slice's run is unfinished counts the slices with their Liberty views alone, which carry no power).
-The worst points are clock leaf buffers at (97.8, 154.2) um (VDD) and (80.0, 120.4) um (VSS) in
-the slice, and the supply
-pins of ``u_slice1`` (VDD) and ``u_slice7`` (VSS) at the top, where the current of a whole slice
-enters from the M7 straps between two bump columns.
+The figures come from the release runs of release 1.1 (run 18r): the slice's full sign-off run
+under ``--release``, fed over its 48 M6 pin shapes on each net as the top's M7 straps feed them,
+and the top's full run, made after the slice's had passed, so that each slice counts with the
+23.28 mW of its own run (a top run made while the slice's run is unfinished counts the slices with
+their Liberty views alone, which carry no power). The worst points are clock leaf buffers in the
+slice and the supply pins of ``u_slice1`` (VDD) and ``u_slice7`` (VSS) at the top, where the
+current of a whole slice enters from the M7 straps between two bump columns. Release 1.0's figures
+(run 15b) were 23.75 mW, 0.154% and 0.159% for the slice and 200.94 mW, 1.152% and 1.220% for the
+top.
 
 .. figure:: figures/pac_slice_ir_vdd.png
    :width: 240
 
-   Slice, VDD (est.): worst 0.97 mV (0.154%) in red, black where no pin lies (the six SRAMs).
+   Slice, VDD (est.), run 18r: worst 0.92 mV (0.146%) in red, black where no pin lies (the six SRAMs).
 
 .. figure:: figures/pac_slice_ir_vss.png
    :width: 240
 
-   Slice, VSS (est.): worst 1.00 mV (0.159%).
+   Slice, VSS (est.), run 18r: worst 0.86 mV (0.137%).
 
 .. figure:: figures/pac_top_ir_vdd.png
    :width: 300
 
-   Top, VDD (est.): worst 7.26 mV (1.152%). The spine's cells show as the band across the middle
+   Top, VDD (est.), run 18r: worst 7.08 mV (1.124%). The spine's cells show as the band across the middle
    and the port-buffer strips as the lines along the edges. Each slice shows as a single point,
    because the analysis gives one voltage per slice.
 
 .. figure:: figures/pac_top_ir_vss.png
    :width: 300
 
-   Top, VSS (est.): worst 7.68 mV (1.220%).
+   Top, VSS (est.), run 18r: worst 7.53 mV (1.195%).
 
 The maps are drawn by ``scripts/ir_map.py`` (``make figures``) from the per-pin voltages of the
 sign-off analyses, each pixel the worst pin inside it, from blue (no drop) to red (the level's
@@ -132,7 +132,7 @@ Whole die
 The drops of the two levels add, so what a cell in a slice sees is the top's drop at that slice's
 supply pins plus the slice's own drop from its pins to the cell. ``scripts/die_ir_map.py`` draws
 that sum over the whole die for each rail. It reads the same two analyses as the table above: the
-slice's and the top's full sign-off runs of run 15b, in which every slice draws the 23.75 mW of
+slice's and the top's full sign-off runs of run 18r, in which every slice draws the 23.28 mW of
 its own run.
 
 The top's analysis holds each slice as one node per net, which it reports at the mean of the
@@ -148,38 +148,36 @@ The spine and the port-buffer strips keep the top's own figures.
 Rail   Worst point (um)  Where     Top at the      Slice's      Total (est.)      1.25 times the
                                    pins (est.)     own (est.)                     power (est.)
 =====  ================  ========  ==============  ===========  ================  ================
-VDD    (248.1, 430.9)    u_slice1  7.26 mV         0.97 mV      8.23 mV, 1.306%   10.28 mV, 1.632%
-VSS    (526.6, 105.9)    u_slice7  7.68 mV         1.00 mV      8.69 mV, 1.379%   10.86 mV, 1.724%
+VDD    (265.2, 393.6)    u_slice1  7.08 mV         0.92 mV      8.00 mV, 1.270%   10.00 mV, 1.587%
+VSS    (517.3, 149.1)    u_slice7  7.53 mV         0.86 mV      8.39 mV, 1.331%   10.48 mV, 1.664%
 =====  ================  ========  ==============  ===========  ================  ================
 
 The percentages are of the 0.63 V supply at the slow corner, at which both analyses run. Both
-worst points are clock leaf buffers of the slice (``clkbuf_leaf_21_clk`` for VDD and
-``clkbuf_leaf_20_clk`` for VSS, the slice's own worst points), in the slice whose node has the most
-drop on that net. The worst points lie in different slices because the VDD and VSS bumps alternate,
-so a slice that sits well for one net can sit poorly for the other: the worst totals per slice run
-from 5.34 to 8.23 mV on VDD and from 4.74 to 8.69 mV on VSS. The top's own cells reach 6.88 mV on
-VDD and 7.41 mV on VSS, both in the spine (``doc/figures/pac_die_ir.csv``).
+worst points lie at the slice's own worst point, in the slice whose node has the most drop on that
+net. The worst points lie in different slices because the VDD and VSS bumps alternate, so a slice
+that sits well for one net can sit poorly for the other: the worst totals per slice run from 5.20
+to 8.00 mV on VDD and from 4.52 to 8.39 mV on VSS. The top's own cells reach 4.98 mV on VDD and
+5.28 mV on VSS, both in the spine (``doc/figures/pac_die_ir.csv``).
 
 Static drop is linear in the current, so at 1.25 times the workload's power every drop is 1.25
-times as large, and the worst rail reads 1.724% against the requirement's 3%. The targets check
-adds the two levels' worst figures without regard to rail or place (1.72%), which bounds these
+times as large, and the worst rail reads 1.664% against the requirement's 3%. The targets check
+adds the two levels' worst figures without regard to rail or place (1.675%), which bounds these
 figures from above.
 
 .. figure:: figures/pac_die_ir_vdd.png
    :width: 400
 
-   Whole die, VDD (est.): worst 8.23 mV (1.306%) in ``u_slice1``, under the white cross. The slices
+   Whole die, VDD (est.), run 18r: worst 8.00 mV (1.270%) in ``u_slice1``, under the white cross. The slices
    are outlined in grey, and black is where no pin lies (the SRAMs and the channels).
 
 .. figure:: figures/pac_die_ir_vss.png
    :width: 400
 
-   Whole die, VSS (est.): worst 8.69 mV (1.379%) in ``u_slice7``.
+   Whole die, VSS (est.), run 18r: worst 8.39 mV (1.331%) in ``u_slice7``.
 
 Each pixel is the worst point inside it, from blue (no drop) to red (the rail's worst), with north
 up. The figures of every slice and of the top's own cells, at the workload's power and at 1.25
 times it, are written to ``figures/pac_die_ir.csv`` beside the maps. The script fails on a missing
 or unreadable input, on analyses at another supply, and on a top run that counts the slices at
-other than the slice run's power. The last case is the top's full run, whose analyses counted the
-slices without power, so ``make figures`` must be given the later run
-(``make figures TOP_IR=build/signoff/pac_top_ir``).
+other than the slice run's power. In run 18r the top's full run counted the slices at their own
+run's power, so ``make figures`` reads it directly.

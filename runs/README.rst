@@ -53,6 +53,8 @@ Run  Level  Stage reached                WNS (ps)  TNS (ps)  Hold (ps)   Overflo
 18e  top    GDS (attempt 2)              +26.7     0         +5.4 (FF)   0          0 (router)  21,993 cells, sign-off slack
 18f  slice  GDS (freeze outline)         +40.5     0         +3.6        2 tracks   0 (router)  42,707 cells, sign-off slack
 18f  top    GDS (attempt 2, slice 18f)   +69.6     0         +4.7        0          0 (router)  21,960 cells, sign-off slack
+18r  slice  release run (--release)      +40.5     0         +3.6 (FF)   2 tracks   0 (deck)    42,707 cells, 55.21%, PASS
+18r  top    release run (--release)      +69.6     0         +4.7 (FF)   0          0 (deck)    21,960 cells, PASS
 ===  =====  ===========================  ========  ========  ==========  =========  ==========  =============================
 
 Each decision is recorded beside this table (``rNN_*.rst``).

@@ -87,8 +87,10 @@ checks no crosstalk.
   22,216 and 1,497, but sign-off then missed hold at FF by 7.7 ps on nine paths from ports into the
   slices. Attempt 2 also failed the budget rule on ``out_valid`` (42.3 ps).
 
-Neither attempt met every target, so neither was taken into the flow, and both targets stay in the
-pending list with the best figures, counted as three attempts.
+On run 17's inputs attempt 2 missed the completion-column target by 13 cells. On run 18's slice
+views the same flow met both targets (run 18f: 21,960 own cells and 1,432 completion-column
+cells), so attempt 2 was taken into the top's flow (commit a91b6a1) and the pending list
+is empty.
 
 Results
 -------
@@ -110,12 +112,80 @@ Spine budgets, worst group                  +99.0 ps            +64.8 ps (out_va
 Top overflow; router violations             0; 0                0; 0
 ==========================================  ==================  ==================
 
-What was not run
-----------------
+The release run (18r)
+---------------------
 
-The release runs were not made. ``signoff run --release`` refuses ``--record`` in the same run, so
-the record's figures must come first (``make record``); the first try of the release on a clean
-clone stopped on that and on the floorplan check, which did not follow a scan chain through a
-clock inverter that the placer's repair had used (fixed). DRC, LVS, power, IR, gate-level
-simulation, flat timing, scan shift and the hand-off views were not run on run 18f's layouts;
-build 18's slice (its smaller outline) passed every layout check of sign-off.
+``signoff run --release`` refuses ``--record`` in the same run ("CI and releases compare figures
+with the record; write it in a run of your own"), so the record's figures come first, from runs of
+their own, and the release runs compare every figure with them:
+
+1. ``make record`` on a clean checkout of commit 419bf72 wrote both levels' figures with
+   ``--only bench,size,placement,routing,power,slack,constrained,exceptions`` (commit 99a71b9).
+   Written beside the slice's run, the top's power held the top's own cells alone (7.84 mW), since
+   the top counts each slice with its own run's power only once that run has passed.
+2. ``make signoff-pac_slice FLOW_CORES=8 SIGNOFF_FLAGS=--release`` on a second clean checkout, of
+   commit 99a71b9, rebuilt the slice from synthesis to GDS and ran its sign-off: **SIGNOFF PASS**,
+   29 checks passed, nothing open (52 minutes).
+3. ``make record-top-power`` in that checkout renewed the top's power with the slices' share,
+   194.11 mW (commit c219be6).
+4. The top's first release run on commit c219be6 passed 30 checks and failed ``record``: the
+   own-power goal's figure ``top_own_power_mw`` was not in the record, because only the goals
+   check writes it. A second ``--only power,goals --record`` run wrote it, 7.836 mW (and failed the
+   goals check on the bench and size figures that it had left out; the target now runs those
+   checks too), commit a175eef. The form of the target with bench and size was not run.
+5. The top's second release run, on commit a175eef, had passed every check up to the IR analysis
+   when the machine was replaced, which ended it and emptied ``/var/cache``.
+
+The release runs were then made again, both levels on one clean checkout of commit a175eef with
+``build/`` a link to an empty folder, at eight flow threads: ``make views-pac_slice`` (the slice
+from synthesis to its views, 5 minutes) with ``make synth-pac_top`` beside it, then side by side
+``make signoff-pac_slice SIGNOFF_CORES=7 SIGNOFF_FLAGS=--release`` and ``make views-pac_top`` (the
+top to GDS and its views, 12 minutes), then ``make signoff-pac_top SIGNOFF_FLAGS=--release``:
+
+* Slice: **SIGNOFF PASS**, 29 checks passed, nothing open (60 minutes at ``-j 7``). Its ``record``
+  check compared its 23 figures with those written from the build of commit 419bf72 (run 18f)
+  and found them equal within the record's tolerances.
+* Top: **SIGNOFF PASS**, 31 checks passed, nothing open (70 minutes at ``-j 14``); its
+  ``record`` check found all 25 figures equal to the record within its tolerances.
+
+The own checks and the hand-off views ran after the top's run in the same target:
+
+* ``check-floorplan`` (slice floorplan and placement, 15 items), ``check-m6-bands`` (5),
+  ``check-top-floorplan`` (35), ``check-sram-clocks`` (6): pass.
+* ``scan-sim-pac_slice`` and ``scan-sim-pac_top``: SCAN SHIFT PASS, 4 and 35 chains, twice 7,822
+  cycles at 10 ns around one capture; slice chains of 3,782 and 3,783 flip-flops.
+* ``check-slvt``: slice 0.26%, top 0.02% (5 cells) SLVT; ``check-sram-power``: 8 of 8.
+* ``flat-timing``: func SS setup +57.5 ps, hold +23.0 ps; func FF hold +3.6 ps; shift SS setup
+  +461.4 ps, FF hold +3.6 ps.
+* ``check-budgets``: 0 of 20 pin groups under 50 ps, worst margin 64.8 ps (``out_valid``).
+* ``check-targets``: 8 passed, 0 open: 21,960 own cells (at most 23,000), inserted cells 1,285 on
+  the request bus (at most 2,914) and 1,432 in the completion columns (at most 1,544), SLVT 0.02%
+  (below 14.37%), worst drop of each level added at 1.25 times the workload 1.675% (at most 3%).
+* ``make handoff``: the hand-off views of both levels, with the stand-alone SDCs timed against
+  their sources (12 of 12 pass).
+
+The target ended with status 0, and ``make figures`` then drew the pictures and IR maps of the
+documents from the same build; they are equal, byte for byte, to those drawn from the earlier
+clean build of the same layouts.
+
+The hand-off checksums of release 1.1 are in ``runs/r18_handoff_SHA256SUMS.txt``; the excerpts of
+both reports in ``runs/signoff_excerpts.rst``.
+
+==========================================  ==================  ==================
+Figure (sign-off, release runs)             Release 1.0 (15b)   Release 1.1 (18r)
+==========================================  ==================  ==================
+Slice setup SS; hold SS, FF                 +43.8; +25.2,       +40.5; +23.0,
+                                            +1.35 ps            +3.6 ps
+Top setup SS; hold SS, FF                   +23.2; +44.0,       +69.6; +28.5,
+                                            +14.1 ps            +4.7 ps
+Slice power; top power (est.)               23.75; 200.94 mW    23.28; 194.11 mW
+Top's own power (est.)                      10.913 mW           7.836 mW
+IR drop slice VDD/VSS; top VDD/VSS          0.154/0.159;        0.146/0.137;
+                                            1.152/1.220%        1.124/1.195%
+Coverage lines/branches, slice; top         100/100;            100/100;
+                                            99.76/99.74%        99.77/99.49%
+Mutants caught all/control, slice; top      28, 20; 29, 20      29, 20; 29, 20
+Top placed cells; all levels' cells         28,909; --          21,960; 288,217
+DRC; LVS                                    pass; pass          pass; pass
+==========================================  ==================  ==================
+

@@ -1,6 +1,115 @@
 Sign-off excerpts
 =================
 
+Short excerpts of the reports of run 18r, the release runs of release 1.1, copied from their logs:
+on one clean checkout of commit a175eef with ``build/`` a link to an empty folder under
+``/var/cache``, ``make views-pac_slice FLOW_CORES=8`` (the slice from synthesis to GDS and its
+views), ``make signoff-pac_slice FLOW_CORES=8 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--release`` (the slice's
+sign-off), ``make views-pac_top FLOW_CORES=8`` beside it (the top to GDS and its views), then
+``make signoff-pac_top FLOW_CORES=8 SIGNOFF_FLAGS=--release`` (the top's sign-off, the hand-off
+views and the own checks). Most notes of the checks are left out. Run 17's excerpts (release 1.1's
+first build, before the slice fix) and run 15b's (release 1.0) follow.
+
+Release 1.1 (run 18r)
+=====================
+
+Slice, run 18r (``signoff run -j 7 --release signoff/pac_slice.toml``, 60 minutes)
+----------------------------------------------------------------------------------
+
+::
+
+    signoff 1.6d: pac_slice (block, asap7); logs in /var/cache/pac-rel5/signoff/pac_slice
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 45 s
+    PASS  size         2 of 2 items passed, 55 s
+    PASS  structure    6 of 6 items passed, 58 s
+    PASS  grid         7 of 7 items passed, 66 s
+    PASS  design       14 of 14 items passed, 82 s
+    PASS  crossings    2 of 2 items passed, 212 s
+    PASS  parasitics   3 of 3 items passed, 231 s
+    PASS  electrical   13 of 13 items passed, 232 s
+    PASS  slack        36 of 36 items passed, 234 s
+    PASS  corners      11 of 11 items passed, 234 s
+    PASS  equiv        6 of 6 items passed, 279 s
+    PASS  lvs          7 of 7 items passed, 281 s
+    PASS  macros       11 of 11 items passed, 1276 s
+    PASS  routing      6 of 6 items passed, 2067 s
+    PASS  exceptions   3 of 3 items passed, 2590 s
+    PASS  clocks       10 of 10 items passed, 2591 s
+    PASS  constrained  19 of 19 items passed, 2591 s
+    PASS  sdc          20 of 20 items passed, 2592 s
+    PASS  coverage     4 of 4 items passed, 2822 s
+    PASS  bench        15 of 15 items passed, 2917 s
+    PASS  rtl          6 of 6 items passed, 2926 s
+    PASS  power        3 of 3 items passed, 3267 s
+    PASS  gatesim      24 of 24 items passed, 3398 s
+    PASS  drc          3 of 3 items passed, 3441 s
+            note: the deck ran on 62 of the die's 308 windows; --seed draws others
+            note: 42709 markers lie in 12 rules that stock blocks break too, and are not judged
+    PASS  ir           2 of 2 items passed, 3454 s
+    PASS  mutants      2 of 2 items passed, 3586 s
+            note: survivor 22 (all): rtl/pac_slice_directory.sv:104: 'dirty_old[slot] && read_select[slot]' stuck at 1, in the logic of u_directory.read_dirty_old
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       23 of 23 items passed, 0 s
+    figures: bench_req_stall_cycles=0 bench_workload_start_ns=521.6 bench_workload_end_ns=2742.5 bench_flush_stall_cycles=0 bench_hit_latency=11 bench_same_line_interval=2 bench_powerfail_held_flush_cycle
+    SIGNOFF PASS pac_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Top, run 18r (``signoff run -j 14 --release signoff/pac_top.toml``, 70 minutes)
+-------------------------------------------------------------------------------
+
+::
+
+    signoff 1.6d: pac_top (block, asap7); logs in /var/cache/pac-rel5/signoff/pac_top
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 41 s
+    PASS  size         2 of 2 items passed, 44 s
+    PASS  structure    7 of 7 items passed, 47 s
+    PASS  design       14 of 14 items passed, 66 s
+    PASS  crossings    6 of 6 items passed, 86 s
+    PASS  equiv        6 of 6 items passed, 108 s
+    PASS  parasitics   3 of 3 items passed, 116 s
+    PASS  grid         7 of 7 items passed, 117 s
+    PASS  electrical   13 of 13 items passed, 117 s
+    PASS  corners      11 of 11 items passed, 118 s
+    PASS  slack        42 of 42 items passed, 142 s
+            note: timed by the project's Liberty views as given, not flat: pac_slice
+    PASS  rtl          6 of 6 items passed, 609 s
+    PASS  macros       7 of 7 items passed, 683 s
+    PASS  bench        16 of 16 items passed, 806 s
+    PASS  coverage     4 of 4 items passed, 942 s
+    PASS  clocks       16 of 16 items passed, 1052 s
+    PASS  exceptions   3 of 3 items passed, 1053 s
+    PASS  constrained  19 of 19 items passed, 1054 s
+    PASS  routing      6 of 6 items passed, 1077 s
+    PASS  sdc          21 of 21 items passed, 1086 s
+    PASS  lvs          7 of 7 items passed, 1272 s
+    PASS  gatesim      24 of 24 items passed, 1464 s
+    PASS  power        4 of 4 items passed, 1484 s
+            note: each pac_slice counts with the 23.28 mW of its own run
+    PASS  ir           2 of 2 items passed, 1751 s
+    PASS  mutants      2 of 2 items passed, 2415 s
+            note: survivor 7 (all): rtl/pac_top_regfile.sv:126: the case match for 'if (request_seen) begin' inverted, in the logic of u_regfile.log_select
+    PASS  drc          3 of 3 items passed, 4190 s
+            note: the deck ran on 602 of the die's 3009 windows; --seed draws others
+            note: 342765 markers lie in 17 rules that stock blocks break too, and are not judged
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       25 of 25 items passed, 0 s
+    figures: bench_req_stall_cycles=0 bench_workload_start_ns=521.6 bench_workload_end_ns=2742.5 bench_flush_stall_cycles=0 bench_hit_latency=11 bench_same_line_interval=2 bench_powerfail_held_flush_cycle
+    SIGNOFF PASS pac_top: 31 passed; not applicable: frozen, antenna, faults
+
+Release 1.1's first build (run 17)
+===================================
+
 Short excerpts of the reports of run 17: ``make signoff`` in one call on a clean checkout of
 commit f093057 (release 1.1's layouts), with ``build/`` a link to an empty folder under
 ``/var/cache`` (144.9 minutes in all), copied from its log. Notes of the checks are left out. The
