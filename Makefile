@@ -279,7 +279,7 @@ record: views-pac_slice views-pac_top
 record-top-power: views-pac_top
 	python3 -c "import json,sys; v=json.load(open('$(SLICE_SIGNOFF)/report.json')).get('verdict'); \
 		sys.exit(0 if v == 'PASS' else 'record-top-power: the slice run at $(SLICE_SIGNOFF) says %s, not PASS' % v)"
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) --only bench,size,power,goals --record --out build/signoff/pac_top_power_record \
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) --only bench,size,placement,power,goals --record --out build/signoff/pac_top_power_record \
 		signoff/pac_top.toml
 
 $(HANDOFF)/SHA256SUMS:

@@ -132,7 +132,9 @@ their own, and the release runs compare every figure with them:
    own-power goal's figure ``top_own_power_mw`` was not in the record, because only the goals
    check writes it. A second ``--only power,goals --record`` run wrote it, 7.836 mW (and failed the
    goals check on the bench and size figures that it had left out; the target now runs those
-   checks too), commit a175eef. The form of the target with bench and size was not run.
+   checks too), commit a175eef. That form of the target, run after the release runs, failed the
+   goals check once more, on the die area, which the placement check measures; with the placement
+   check added, ``make record-top-power`` passed and left ``runs/signoff.csv`` unchanged.
 5. The top's second release run, on commit a175eef, had passed every check up to the IR analysis
    when the machine was replaced, which ended it and emptied ``/var/cache``.
 
