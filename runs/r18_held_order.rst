@@ -191,3 +191,26 @@ Top placed cells; all levels' cells         28,909; --          21,960; 288,217
 DRC; LVS                                    pass; pass          pass; pass
 ==========================================  ==================  ==================
 
+
+Surviving mutants
+-----------------
+
+The release runs' draws left one survivor at each level, and both are the mutants that run 16's
+record argues (``runs/r16_top_column_stage.rst``, section on the surviving mutants). Neither file
+has changed since that record (``git log`` on both), so the arguments are stated again against the
+new draw:
+
+* Slice, survivor 22: ``rtl/pac_slice_directory.sv`` line 104, ``read_dirty_old`` stuck at 1. The
+  term is read only while a drain job is in its lookup, for the slot that the drain's scan picked
+  because it holds closed-epoch data. The held-completion fix adds a condition before a marker is
+  taken (the held queue empty) and removes the held entries' epoch; it changes neither the scan,
+  the drain's lookup nor the rule that the epoch cannot flip while draining, which the argument
+  rests on. The scratch assertion of run 16 (the term always high in the lookup) was not run again
+  on the fixed slice.
+* Top, survivor 7: ``rtl/pac_top_regfile.sv`` line 126, the case match of state IDLE inverted in
+  the logic of ``log_select``. A write taken in IDLE is taken again with the same data in the first
+  ACK cycle, and it differs only for a request seen for a single core cycle, a write cut off by
+  ``hresetn`` at clock ratios where the specification allows either result. The register file did
+  not change in release 1.1.
+
+Neither survivor has a test that catches it; both stay listed in the README's open points.
