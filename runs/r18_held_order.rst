@@ -196,9 +196,8 @@ Surviving mutants
 -----------------
 
 The release runs' draws left one survivor at each level, and both are the mutants that run 16's
-record argues (``runs/r16_top_column_stage.rst``, section on the surviving mutants). Neither file
-has changed since that record (``git log`` on both), so the arguments are stated again against the
-new draw:
+record argues (run 16's record, section Surviving mutants). Neither file has changed since that
+record (``git log`` on both), so the arguments are stated again against the new draw:
 
 * Slice, survivor 22: ``rtl/pac_slice_directory.sv`` line 104, ``read_dirty_old`` stuck at 1. The
   term is read only while a drain job is in its lookup, for the slot that the drain's scan picked
