@@ -35,7 +35,9 @@ synth-pac_top: $(SYNTH_DIR)/pac_top/synth.v
 # Place and route: the stock flow, run by laypnr, starts from our netlist, which the Makefile copies
 # into the results folder as 1_2_yosys.v with the flow's SDC: $(call flow_make,LEVEL) TARGETS.
 # The -o words keep the stock flow from synthesizing again.
-FLOW_CORES ?= 4
+# The release layouts were built at eight threads, and the placer and router repeat a layout only
+# at the thread count that made it.
+FLOW_CORES ?= 8
 flow_results = $(CURDIR)/build/$(1)/results/asap7/$(1)/base
 flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
