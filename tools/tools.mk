@@ -53,7 +53,7 @@ simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3) $(4)
 # placed slice ended undecided after 12 minutes, with them it was proved in 14 seconds. A netlist from the flow has its scan chains
 # stitched, so scan_out comes off both sides. eqcheck refuses inputs reached through a link, so
 # the job runs in the real build folder with its inputs one folder below.
-EQ_DIR = $(SYNTH_DIR)/eqcheck
+EQ_DIR ?= $(SYNTH_DIR)/eqcheck
 EQ_LIBRARIES = $(foreach vt,LVT RVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
 	SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz \
 	OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz)) \
@@ -66,7 +66,7 @@ define equivalence
 	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(EQ_LIBRARIES)) $(5) $(addprefix --remove-port ,$(EQ_REMOVED)) \
 		-o $(EQ_DIR)/$(1)/in/ref.v --findings $(EQ_DIR)/$(1)/in/ref.findings $(3) > $(EQ_DIR)/$(1)/ref.log 2>&1
 	cp $(2) $(EQ_DIR)/$(1)/in/netlist.v
-	cp -r $(SYNTH_DIR)/$(1)/stages $(EQ_DIR)/$(1)/in/stages
+	cp -r $(or $(EQ_STAGES),$(SYNTH_DIR)/$(1)/stages) $(EQ_DIR)/$(1)/in/stages
 	tclsh tools/eqcheck_job.tcl $(addprefix -remove ,$(EQ_REMOVED)) $(EQ_DIR)/$(1) $(1) $(4) > $(EQ_DIR)/$(1)/job.yaml
 	cd $$(realpath $(EQ_DIR)/$(1)) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; exit $$status
 endef
@@ -77,6 +77,24 @@ eqcheck-pac_slice: $(SYNTH_DIR)/pac_slice/synth.v
 	$(call equivalence,pac_slice,$(or $(NETLIST),$<),$(PAC_SLICE_RTL),clk)
 eqcheck-pac_top: $(SYNTH_DIR)/pac_top/synth.v
 	$(call equivalence,pac_top,$(or $(NETLIST),$<),$(PAC_TOP_RTL),clk hclk,--blackbox pac_slice)
+
+# Release 1.2's ECO: the patched slice synthesized with the released settings, and the ECO's
+# routed netlist against the patched RTL, guided by that synthesis's stages
+ECO_SYNTH_DIR = build/eco/synth
+PAC_SLICE_ECO_RTL ?= $(call design_files,designs/pac_slice_eco.json)
+
+$(ECO_SYNTH_DIR)/pac_slice/synth.v: tools/synth.tcl constraints/pac_slice_func.sdc $(PAC_SLICE_ECO_RTL)
+	mkdir -p $(@D)
+	$(GATESYN) tools/synth.tcl pac_slice $(@D) -reset rst_n $(PAC_SLICE_ECO_RTL) > $(@D)/synth.log 2>&1 \
+		|| (tail -20 $(@D)/synth.log; false)
+	cat $(@D)/counts.txt
+
+.PHONY: eqcheck-eco-pac_slice
+eqcheck-eco-pac_slice: EQ_DIR = $(ECO_SYNTH_DIR)/eqcheck
+eqcheck-eco-pac_slice: EQ_STAGES = $(ECO_SYNTH_DIR)/pac_slice/stages
+eqcheck-eco-pac_slice: EQ_REMOVED = scan_out
+eqcheck-eco-pac_slice: $(ECO_SYNTH_DIR)/pac_slice/synth.v
+	$(call equivalence,pac_slice,$(or $(NETLIST),$(ECO_RESULTS)/6_final.v),$(PAC_SLICE_ECO_RTL),clk)
 
 # The placed slice netlist, scan chains stitched, against the RTL
 .PHONY: equiv-placed
