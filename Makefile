@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include model/Makefile.inc
+include eco/Makefile.inc
 
 SLICE_RESULTS := $(call flow_results,pac_slice)
 TOP_RESULTS := $(call flow_results,pac_top)
@@ -98,6 +99,74 @@ views-pac_slice: $(SLICE_VIEWS)/pac_slice.lef
 check-m6-bands: $(SLICE_VIEWS)/pac_slice.lef
 	CHECK_DEF=$(SLICE_RESULTS)/6_final.def CHECK_LEF=$(SLICE_VIEWS)/pac_slice.lef openroad -exit -no_init scripts/check_m6_bands.tcl
 
+# Release 1.2: a functional ECO on the released routed slice. The patched RTL is synthesized
+# with the released settings, its changed cones are copied into the routed database, and only
+# the new cells are placed and their nets routed.
+ECO_DIR := build/eco/pac_slice
+ECO_RESULTS := $(CURDIR)/build/pac_slice/results/asap7/pac_slice/eco
+ECO_SLICE_SYNTH ?= $(ECO_SYNTH_DIR)/pac_slice/synth.v
+ECO_VIEWS := build/pac_slice/views_eco
+eco_flow = $(slice_flow) FLOW_VARIANT=eco
+
+$(ECO_DIR)/edits.tcl: $(ECO_SLICE_SYNTH) $(SLICE_RESULTS)/6_final.gds eco/cones.txt scripts/eco_patch.py \
+		scripts/verilog_netlist.py scripts/liberty_functions.py
+	mkdir -p $(@D)
+	python3 scripts/eco_patch.py --routed $(SLICE_RESULTS)/6_final.v --synth $(ECO_SLICE_SYNTH) --cones eco/cones.txt \
+		--tcl $@ --summary $(ECO_DIR)/summary.json
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_DIR)/edits.tcl flow/scripts/eco_slice.tcl
+	rm -rf $(ECO_RESULTS) build/pac_slice/logs/asap7/pac_slice/eco build/pac_slice/reports/asap7/pac_slice/eco
+	mkdir -p $(ECO_RESULTS)
+	cp $(SLICE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
+	cp $(SLICE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_eco_start.sdc
+	$(eco_flow) ECO_EDITS=$(CURDIR)/$(ECO_DIR)/edits.tcl run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slice.tcl \
+		RUN_LOG_NAME_STEM=6_eco > build/pac_slice/eco.log 2>&1 || (tail -30 build/pac_slice/eco.log; false)
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(eco_flow) do-6_report do-gds > build/pac_slice/eco_final.log 2>&1 || (tail -30 build/pac_slice/eco_final.log; false)
+
+$(ECO_VIEWS)/pac_slice.lef: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(ECO_VIEWS)
+	$(call slice_view,lef,slow,$(ECO_VIEWS)) FLOW_VARIANT=eco
+	for corner in slow fast typ; do $(call slice_view,timing,$$corner,$(ECO_VIEWS)) FLOW_VARIANT=eco; done
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_VIEWS)/pac_slice.gds
+
+# The top is not laid out again. Its released layout takes the ECO'd slice's views, and its GDS
+# is merged again with the ECO'd slice's.
+TOP_ECO_RESULTS := $(CURDIR)/build/pac_top/results/asap7/pac_top/eco
+TOP_ECO_VIEWS := build/pac_top/views_eco
+# The slice's views go in through the environment, so that the platform still adds its other
+# threshold voltages' LEFs and Liberty to them.
+eco_slice_env = ADDITIONAL_LEFS=$(CURDIR)/$(ECO_VIEWS)/pac_slice.lef ADDITIONAL_LIBS=$(CURDIR)/$(ECO_VIEWS)/pac_slice_slow.lib \
+	ADDITIONAL_GDS=$(CURDIR)/$(ECO_VIEWS)/pac_slice.gds
+eco_top_vars = FLOW_VARIANT=eco FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $(CURDIR)/$(ECO_VIEWS)/pac_slice_fast.lib' \
+	TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(CURDIR)/$(ECO_VIEWS)/pac_slice_typ.lib'
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(ECO_VIEWS)/pac_slice.lef $(TOP_RESULTS)/6_final.gds
+	rm -rf $(TOP_ECO_RESULTS) build/pac_top/objects/asap7/pac_top/eco build/pac_top/logs/asap7/pac_top/eco
+	mkdir -p $(TOP_ECO_RESULTS) build/pac_top/logs/asap7/pac_top/eco
+	cp $(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.def 6_final.v 6_1_fill.sdc 6_final.spef bump_sources.toml) $(TOP_ECO_RESULTS)/
+	$(eco_slice_env) $(top_flow) $(eco_top_vars) do-gds > build/pac_top/eco_gds.log 2>&1 || (tail -30 build/pac_top/eco_gds.log; false)
+
+$(TOP_ECO_VIEWS)/pac_top.lef: $(TOP_ECO_RESULTS)/6_final.gds
+	mkdir -p $(TOP_ECO_VIEWS)
+	$(eco_slice_env) $(call top_view,lef,slow,$(TOP_ECO_VIEWS)) $(eco_top_vars)
+	for corner in slow fast typ; do $(eco_slice_env) $(call top_view,timing,$$corner,$(TOP_ECO_VIEWS)) $(eco_top_vars); done
+
+# The frozen table of the ECO's sign-off, from the patch; make eco-frozen renews the committed copy
+$(ECO_DIR)/frozen.toml: $(ECO_DIR)/edits.tcl scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py $(ECO_DIR)/summary.json --start build/pac_slice/results/asap7/pac_slice/base/6_final.def --out $@
+
+.PHONY: eco-frozen
+eco-frozen: $(ECO_DIR)/frozen.toml
+	cp $< signoff/pac_slice_eco.frozen.toml
+
+.PHONY: eco-pac_slice views-eco-pac_slice eco-pac_top views-eco-pac_top
+eco-pac_slice: $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/frozen.toml
+views-eco-pac_slice: $(ECO_VIEWS)/pac_slice.lef
+eco-pac_top: $(TOP_ECO_RESULTS)/6_final.gds
+views-eco-pac_top: $(TOP_ECO_VIEWS)/pac_top.lef
+
 # Top: the eight slices from their views, pins, bump grid and placement
 $(TOP_RESULTS)/3_3_place_gp.def: build/stamps/pac_top_place.sha
 	rm -rf build/pac_top/results build/pac_top/logs build/pac_top/reports build/pac_top/objects
@@ -119,7 +188,7 @@ route-pac_top: $(TOP_RESULTS)/6_final.gds
 # Top: abstract and a timing view per corner, each in a session of its own
 TOP_VIEWS := build/pac_top/views
 TOP_TYP_LIBS = $$(TC_NLDM_LIB_FILES) $(CURDIR)/$(SLICE_VIEWS)/pac_slice_typ.lib
-top_view = VIEW=$(1) VIEWS_DIR=$(CURDIR)/$(TOP_VIEWS) $(top_flow) CORNERS=$(2) \
+top_view = VIEW=$(1) VIEWS_DIR=$(CURDIR)/$(or $(3),$(TOP_VIEWS)) $(top_flow) CORNERS=$(2) \
 	TYP_LIB_FILES='$(TOP_TYP_LIBS)' \
 	run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_views.tcl RUN_LOG_NAME_STEM=views_$(1)_$(2)
 
@@ -171,6 +240,8 @@ build/xcheck/files.f: design.json FORCE
 	mkdir -p $(@D)
 	python3 scripts/file_list.py design.json tests/xcheck/pac_xcheck_tb.sv > $@
 
+TOP_CONFIG ?= signoff/pac_top.toml
+HANDOFF_VARIANT ?= base
 SLICE_SIGNOFF := build/signoff/pac_slice
 TOP_SIGNOFF := build/signoff/pac_top
 # The top's drop analysis, from its full run or a later power and IR run (TOP_IR=build/signoff/pac_top_ir)
@@ -187,7 +258,7 @@ check-sram-power:
 # Flat timing of the top with its eight slices, every mode at SS and FF (about 10 GB per session),
 # on the netlists, parasitics and top SDCs of the hand-off set
 flat-timing: $(HANDOFF)/SHA256SUMS
-	python3 scripts/flat_timing.py --handoff $(HANDOFF) --config signoff/pac_top.toml --top pac_top \
+	python3 scripts/flat_timing.py --handoff $(HANDOFF) --config $(TOP_CONFIG) --top pac_top \
 		--level pac_slice --out build/checks/flat_timing/pac_top --jobs 2
 
 # Each level holds its own share of the spine-edge budgets: the top's arrivals at the slices'
@@ -195,7 +266,7 @@ flat-timing: $(HANDOFF)/SHA256SUMS
 check-budgets:
 	python3 scripts/check_budgets.py --slice-netlist $(SLICE_SIGNOFF)/layout/final.v \
 		--slice-spef $(SLICE_SIGNOFF)/parasitics/SS.spef --top-netlist $(TOP_SIGNOFF)/layout/final.v \
-		--top-spef $(TOP_SIGNOFF)/parasitics/SS.spef --slice-view $(SLICE_VIEWS)/pac_slice_slow.lib
+		--top-spef $(TOP_SIGNOFF)/parasitics/SS.spef --slice-view $(or $(SLICE_VIEW_LIB),$(SLICE_VIEWS)/pac_slice_slow.lib)
 
 # Targets that neither sign-off nor the checks above measure
 check-targets:
@@ -212,6 +283,7 @@ check-cases:
 	tests/cases/flat_timing/run_cases.sh $(HANDOFF)
 	tests/cases/handoff_sdc/run_cases.sh $(HANDOFF) $(SLICE_SIGNOFF)
 	tests/cases/budgets/run_cases.sh $(SLICE_SIGNOFF) $(TOP_SIGNOFF) $(SLICE_VIEWS)/pac_slice_slow.lib
+	tests/cases/grid/run_cases.sh
 
 # Figures of the documents, from the routed layouts and the sign-off runs' drop analyses
 # (0.63 V is the slow corner's supply, at which both analyses run)
@@ -246,8 +318,8 @@ SIGNOFF_FLAGS ?= --record
 .PHONY: signoff signoff-pac_slice signoff-pac_top
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory signoff-pac_slice || status=1; \
-	$(MAKE) --no-print-directory signoff-pac_top || status=1; \
+	$(MAKE) --no-print-directory signoff-eco-pac_slice || status=1; \
+	$(MAKE) --no-print-directory signoff-eco-pac_top || status=1; \
 	exit $$status
 
 signoff-pac_slice: views-pac_slice
@@ -259,6 +331,65 @@ signoff-pac_top: views-pac_slice views-pac_top
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/pac_top.toml || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; done; \
+	exit $$status
+
+# Release 1.2: sign-off of both ECO configurations, then the own checks on the ECO'd slice and the
+# released top around it. make signoff runs these; release 1.1 stays runnable as signoff-1.1.
+ECO_SLICE_SIGNOFF := build/signoff/pac_slice_eco
+ECO_TOP_SIGNOFF := build/signoff/pac_top_eco
+ECO_HANDOFF := build/handoff_eco
+ECO_CHECK_VARS = SLICE_SIGNOFF=$(ECO_SLICE_SIGNOFF) TOP_SIGNOFF=$(ECO_TOP_SIGNOFF) TOP_IR=$(ECO_TOP_SIGNOFF) \
+	HANDOFF=$(ECO_HANDOFF) HANDOFF_VARIANT=eco TOP_CONFIG=signoff/pac_top_eco.toml \
+	SLICE_VIEW_LIB=$(ECO_VIEWS)/pac_slice_slow.lib SCAN_DIR=build/eco/scan \
+	SCAN_NETLIST_pac_slice=build/eco/scan_netlist/pac_slice/final.v \
+	SCAN_NETLIST_pac_top='build/eco/scan_netlist/pac_top/final.v build/eco/scan_netlist/pac_slice/final.v'
+ECO_OWN_CHECKS = check-floorplan check-m6-bands-eco check-top-floorplan-eco check-sram-clocks-eco check-grid-eco \
+	scan-sim-pac_slice scan-sim-pac_top check-slvt check-sram-power flat-timing check-budgets check-targets
+
+build/eco/scan_netlist/pac_slice/final.v: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	SCAN_DEF=$(ECO_RESULTS)/6_final.def SCAN_NETLIST=$@ openroad -exit -no_init scripts/scan_netlist.tcl \
+		> $(@D)/netlist.log 2>&1 || (tail -20 $(@D)/netlist.log; false)
+
+build/eco/scan_netlist/pac_top/final.v: $(TOP_ECO_RESULTS)/6_final.gds $(ECO_VIEWS)/pac_slice.lef
+	mkdir -p $(@D)
+	SCAN_DEF=$(TOP_ECO_RESULTS)/6_final.def SCAN_LEFS=$(ECO_VIEWS)/pac_slice.lef SCAN_NETLIST=$@ openroad -exit -no_init scripts/scan_netlist.tcl \
+		> $(@D)/netlist.log 2>&1 || (tail -20 $(@D)/netlist.log; false)
+
+.PHONY: check-m6-bands-eco check-top-floorplan-eco check-sram-clocks-eco check-grid-eco eco-scan-netlists
+check-m6-bands-eco: $(ECO_VIEWS)/pac_slice.lef
+	CHECK_DEF=$(ECO_RESULTS)/6_final.def CHECK_LEF=$(ECO_VIEWS)/pac_slice.lef openroad -exit -no_init scripts/check_m6_bands.tcl
+
+check-top-floorplan-eco: $(TOP_RESULTS)/3_3_place_gp.def $(ECO_VIEWS)/pac_slice.lef
+	python3 scripts/check_top_floorplan.py --def $(TOP_RESULTS)/3_3_place_gp.def --lef $(ECO_VIEWS)/pac_slice.lef --config flow/pac_top/config.mk
+
+check-sram-clocks-eco: $(ECO_SLICE_SYNTH)
+	python3 scripts/check_sram_clocks.py $<
+
+# The power grid and the M6 reservation: the special nets of the ECO'd slice equal the released ones
+check-grid-eco: $(ECO_RESULTS)/6_final.gds
+	python3 scripts/compare_special_nets.py $(SLICE_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def
+
+eco-scan-netlists: build/eco/scan_netlist/pac_slice/final.v build/eco/scan_netlist/pac_top/final.v
+
+.PHONY: signoff-eco-pac_slice signoff-eco-pac_top handoff-eco signoff-1.1
+signoff-eco-pac_slice: views-eco-pac_slice
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/pac_slice_eco.toml
+
+signoff-eco-pac_top: views-eco-pac_slice views-eco-pac_top eco-scan-netlists
+	status=0; \
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/pac_top_eco.toml || status=1; \
+	$(MAKE) --no-print-directory handoff-eco || status=1; \
+	for check in $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory $(ECO_CHECK_VARS) $$check || { echo "own check $$check: FAIL"; status=1; }; done; \
+	exit $$status
+
+handoff-eco: views-eco-pac_slice views-eco-pac_top
+	$(MAKE) --no-print-directory handoff HANDOFF=$(ECO_HANDOFF) HANDOFF_VARIANT=eco
+
+signoff-1.1:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-pac_slice || status=1; \
+	$(MAKE) --no-print-directory signoff-pac_top || status=1; \
 	exit $$status
 
 # The record's figures alone, from the checks that give them, both levels side by side
@@ -288,14 +419,22 @@ $(HANDOFF)/SHA256SUMS:
 # GDS, LEF, Liberty per corner, netlist, SPEF per corner and a stand-alone SDC per mode and
 # corner of both levels, from the routed layouts and their sign-off runs
 handoff:
-	scripts/handoff.sh $(HANDOFF) build/checks/handoff_sdc
+	HANDOFF_VARIANT=$(HANDOFF_VARIANT) scripts/handoff.sh $(HANDOFF) build/checks/handoff_sdc$(if $(filter eco,$(HANDOFF_VARIANT)),_eco)
 
 # What CI runs on every landing: the bench of both levels beside the slice's placement
 # and the checks that follow it, which run in order
 CI_LAYOUT = place-pac_slice check-floorplan check-sram-clocks equiv-placed early xcheck
 
 ci:
-	$(MAKE) --no-print-directory -j2 bench ci-layout
+	$(MAKE) --no-print-directory -j2 bench-all ci-layout
+
+# Release 1.1's bench, then the ECO configurations'
+.PHONY: bench-all
+bench-all:
+	status=0; \
+	$(MAKE) --no-print-directory bench || status=1; \
+	$(MAKE) --no-print-directory bench-eco || status=1; \
+	exit $$status
 
 ci-layout:
 	$(MAKE) --no-print-directory -j1 $(CI_LAYOUT)

@@ -6,6 +6,14 @@ set -euo pipefail
 out=$1
 work=${2:-build/checks/handoff_sdc}
 levels="pac_slice pac_top"
+# HANDOFF_VARIANT=eco takes release 1.2's ECO layouts, views, configurations and sign-off runs
+variant=${HANDOFF_VARIANT:-base}
+suffix=
+views_dir=views
+if [[ $variant == eco ]]; then
+  suffix=_eco
+  views_dir=views_eco
+fi
 corners="SS TT FF"
 rm -rf "$out"
 mkdir -p "$out"
@@ -15,7 +23,7 @@ mkdir -p "$out"
 pids=
 for level in $levels; do
   mkdir -p "$work"
-  python3 scripts/handoff_sdc.py --config "signoff/$level.toml" --signoff "build/signoff/$level" \
+  python3 scripts/handoff_sdc.py --config "signoff/$level$suffix.toml" --signoff "build/signoff/$level$suffix" \
     --out "$work/$level" --corners $corners > "$work/$level.log" 2>&1 &
   pids="$pids $!"
 done
@@ -36,9 +44,9 @@ take() {
 }
 
 for level in $levels; do
-  results=build/$level/results/asap7/$level/base
-  views=build/$level/views
-  signoff=build/signoff/$level
+  results=build/$level/results/asap7/$level/$variant
+  views=build/$level/$views_dir
+  signoff=build/signoff/$level$suffix
   take "$results/6_final.gds" "$level/$level.gds"
   take "$views/$level.lef" "$level/$level.lef"
   for corner in slow typ fast; do
