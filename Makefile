@@ -413,6 +413,22 @@ record-top-power: views-pac_top
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) --only bench,size,placement,power,goals --record --out build/signoff/pac_top_power_record \
 		signoff/pac_top.toml
 
+# The same for release 1.2's ECO configurations, with the frozen check's figures
+.PHONY: record-eco record-eco-top-power
+record-eco: views-eco-pac_slice views-eco-pac_top
+	$(SIGNOFF) run -j $(RECORD_CORES) --only $(RECORD_CHECKS),frozen --record --out build/signoff/pac_slice_eco_record \
+		signoff/pac_slice_eco.toml > build/signoff_record_pac_slice_eco.log 2>&1 & slice=$$!; \
+	$(SIGNOFF) run -j $(RECORD_CORES) --only $(RECORD_CHECKS),frozen --record --out build/signoff/pac_top_eco_record \
+		signoff/pac_top_eco.toml > build/signoff_record_pac_top_eco.log 2>&1; top=$$?; \
+	wait $$slice; slice=$$?; tail -n 3 build/signoff_record_pac_slice_eco.log build/signoff_record_pac_top_eco.log; \
+	[ $$slice -eq 0 ] && [ $$top -eq 0 ]
+
+record-eco-top-power: views-eco-pac_top
+	python3 -c "import json,sys; v=json.load(open('$(ECO_SLICE_SIGNOFF)/report.json')).get('verdict'); \
+		sys.exit(0 if v == 'PASS' else 'record-eco-top-power: the slice run at $(ECO_SLICE_SIGNOFF) says %s, not PASS' % v)"
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) --only bench,size,placement,power,goals --record --out build/signoff/pac_top_eco_power_record \
+		signoff/pac_top_eco.toml
+
 $(HANDOFF)/SHA256SUMS:
 	$(MAKE) --no-print-directory handoff
 

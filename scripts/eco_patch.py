@@ -39,6 +39,9 @@ SCAN_PINS = {'SE', 'SI'}
 def sequential(cell):
     return cell.startswith(('DFF', 'SDF', 'ICG', 'fakeram', 'ASYNC'))
 
+def escaped(name):
+    return name.replace('[', '\\[').replace(']', '\\]')
+
 def register_key(name):
     return re.sub(r'\$_[A-Z0-9_]+_$', '', name)
 
@@ -182,6 +185,9 @@ def main():
                     if onets is not None and old.value(onets[bit]) == new.value(net) and key not in forced:
                         continue
                 sinks.append((key, pin, bit, net))
+    outside = sorted({key for key, pin, bit, net in sinks if patterns and key not in forced and key not in added_regs})
+    if outside:
+        raise SystemExit('registers outside the cone list change: %s' % ', '.join(outside[:20]))
     port_sinks = [p for p, d in new.ports.items() if d == 'output' and not p.startswith('scan_out') and old.value(p) != new.value(p)]
     if port_sinks:
         raise SystemExit('output ports change: %s' % port_sinks[:10])
@@ -286,9 +292,11 @@ def main():
         cell, pins = new.insts[new_regs[key]]
         if not cell.startswith('DFFHQN'):
             raise SystemExit('new register %s is a %s' % (key, cell))
-        name = new_regs[key]
+        # The database keeps the brackets of a register's name escaped, as the synthesized netlist's
+        # escaped identifiers give them; an unescaped name would read as a bus bit.
+        name = escaped(new_regs[key])
         edits.append(('cell', name, args.scan_cell))
-        out = key + '_qn'
+        out = 'eco_' + re.sub(r'\W', '_', key) + '_qn'
         edits.append(('net', out))
         edits.append(('connect', name, 'QN', out))
         built[new.value(pins['QN'][0])] = out
@@ -306,7 +314,7 @@ def main():
             edits.append(('disconnect', inst, pin))
             edits.append(('connect', inst, pin, target))
         else:
-            edits.append(('connect', new_regs[key], pin, target))
+            edits.append(('connect', escaped(new_regs[key]), pin, target))
     edits = [(e[0], e[1], e[2], reg_nets.get(e[3], e[3])) if e[0] == 'connect' else e for e in edits]
 
     # Dead gates of the old cones

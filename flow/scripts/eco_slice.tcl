@@ -210,12 +210,14 @@ summary "global route"
 
 # Repairs change only the ECO's own cells and add buffers: a released cell that is resized can
 # grow into its neighbour, and no released cell may move. The repair would otherwise also move
-# cells along late paths and touch the clock tree for a near miss.
+# cells along late paths, shift neighbours of a cell that it resizes, and touch the clock tree for
+# a near miss.
 proc protect_released {} {
   set ::protected {}
   foreach inst [$::block getInsts] {
-    if {[dict exists $::released [$inst getName]] && ![$inst isDoNotTouch]} {
+    if {[dict exists $::released [$inst getName]] && ![$inst isDoNotTouch] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setDoNotTouch 1
+      $inst setPlacementStatus LOCKED
       lappend ::protected $inst
     }
   }
@@ -224,6 +226,7 @@ proc protect_released {} {
 proc release_protected {} {
   foreach inst $::protected {
     $inst setDoNotTouch 0
+    $inst setPlacementStatus PLACED
   }
 }
 
