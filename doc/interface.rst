@@ -229,6 +229,37 @@ without a write-back.
 A written-back line is durable in its controller once its last beat has been sent. The controller must
 answer a fill request with data that includes every write beat to that line sent in an earlier cycle.
 
+Forward progress
+================
+
+Every request completes within a bound that depends only on ``FWD_DEPTH`` (*D*), whatever the traffic to
+other slots and other slices: *D*\ :sup:`2` + 27\ *D* + 231 counted cycles, which is 511 at *D* = 8 and
+2,119 at *D* = 32. The count starts after the edge at which the request is transferred on the request link.
+If an older request to the same slot of the same slice is still outstanding at that edge, it starts
+instead after the edge at which the last such request's completion is transferred, when that is later. It
+ends with the edge at which the request's own completion is transferred. A cycle counts for a request to
+slice *i* when all of the following hold:
+
+* ``cpl_ready`` is high and no flush is pending (section Flush handshake).
+* ``cpl_valid`` does not carry a completion of another slice.
+* No fill of slice *i* is outstanding, that is, it is not a cycle after a ``mem<i>_rd_valid`` up to and
+  including the cycle of that fill's second beat. Slice *i* also holds at least one read credit and one
+  write credit (credits returned less credits spent).
+* Fewer than 64 requests to slice *i* are outstanding (transferred and not yet completed).
+* The request is not waiting at the port. With ``req_ready`` low, the two requests transferred last are
+  still in the block's request registers, where a request to another slice can hold them, so those
+  cycles do not count for them.
+
+The count leaves out what the slice does not control: the controller's response time, the share of the
+completion link that other slices take and a request port held up by another slice. It also leaves out
+cycles in which the slice's held queue could be full (64 outstanding requests), because a held queue
+kept full by later traffic can hold a parked hit back without limit. Cycles while a flush is pending are
+covered by the bound of section Flush handshake. The bound is derived in the specification (section
+Replay selection and forward progress) and is checked in every run of the testbench.
+
+Release 1.1 has no such bound. Its in-flight table gave the fill engine to the lowest eligible entry, so
+a parked miss could be passed over by the misses of other slots for as long as they kept arriving.
+
 AHB-Lite registers
 ==================
 
@@ -374,6 +405,10 @@ Where requests meet
        its request's transfer, where *L* is the controller's fill latency (from ``mem_rd_valid`` to the
        first fill beat), when no older atomic of its slot waits, credits are available and
        ``cpl_ready`` is high.
+   * - Misses to different slots of one slice
+     - The slice has one fill engine, and parked misses take it in turns (specification, section Replay
+       selection and forward progress). Their order is free, and each completes within the bound of
+       section Forward progress.
    * - Fill against atomics
      - Fill beats are taken in every cycle. The fill is written into the write buffer in one issue slot
        in which no atomic issues. No atomic sees a partly filled line, because the atomics of that slot

@@ -2,7 +2,8 @@ Model checks
 ============
 
 The flush protocol and the slice pipeline were model-checked in Murphi before their RTL was written, and the
-pipeline model was extended later to the completion queues and to two and three flushes. Both models are in
+pipeline model was extended later to the completion queues, to two and three flushes and, for release 1.2, to
+several slots and the replay choice of the in-flight table. Both models are in
 ``model/`` and are checked with Rumur (Debian package ``rumur``, version 2025.02.02-1). ``make model`` generates
 each verifier with ``--deadlock-detection stuck``, compiles it with ``cc -std=c11 -O2 -mcx16`` and runs it on four
 threads with a five-minute limit. A run that finds an error or reaches the limit fails. The checks run outside CI.
@@ -50,11 +51,23 @@ Slice pipeline
 
 ``model/slice_pipeline.m`` steps the slice one clock cycle per rule, at the smallest size at which requests
 collide: two lines on one write-buffer slot, an ingress queue and an in-flight table of two entries, one credit on
-each memory link and one fill engine. It contains the directory entry (tag, valid, dirty and dirty epoch), the
-quarter macros, issue on even cycles with writes three cycles later, forwarding of the previous issue's result on a
-match of line and quarter, slot ordering with parked replays ahead of the ingress head, the miss that waits for the
-slot's pipeline to empty, the victim read, two write-back beats and the fill in skipped issue slots, and the flush
-marker with the drain of old-epoch lines.
+each memory link and one fill engine. It contains the directory entry of each slot (tag, valid, dirty and dirty
+epoch), the quarter macros, issue on even cycles with writes three cycles later, forwarding of the previous issue's
+result on a match of line and quarter, slot ordering with parked replays ahead of the ingress head, the miss that
+waits for its slot's pipeline to empty, the victim read, two write-back beats and the fill in skipped issue slots,
+and the flush marker with the drain of old-epoch lines. A line is named by its slot and a tag within the slot, and
+the number of slots is a constant.
+
+The table holds its entries in place, as the RTL does. A new entry takes the lowest free one, an entry waits for
+every older entry of its slot (by a serial of arrivals per slot), and an entry that has been given the engine owns
+it until its fill lands. In each issue slot the replay choice picks among the eligible entries by the rule of the
+specification (section Replay selection and forward progress): a hit once its older entries have left, unless it is
+of the current epoch and the held queue is full, and a miss once its older entries have left, while it does not
+own the engine, the engine is idle and no drain waits. The new rule takes the first eligible entry at or above
+``turn`` and falls back to the lowest one, and a miss that is chosen is given the engine and moves ``turn`` past
+itself. A miss at the ingress head that finds its slot without parked entries and the engine free takes the engine
+at once and leaves ``turn`` alone. The constant ``RELEASED_REPLAY`` selects the released choice instead (the lowest
+eligible entry).
 
 Each issue slot has one candidate, as in the RTL: a parked replay that may go, else the ingress head. At issue an
 atomic reserves a place for its completion by the rule of the specification. It takes the held queue when its epoch
@@ -77,7 +90,7 @@ the value that a sequential reference expects it to read. The checks are:
 * Data: every atomic reads the value that its predecessors on that quarter left, in arrival order.
 * Execution order: atomics of one slot execute in arrival order.
 * Completion order: a completion leaves after every completion of its slot that executed before it, whatever the
-  epochs. All atomics here are on one slot, so completions must leave in execution order.
+  epochs. Completions of one slot must therefore leave in execution order.
 * Hold: no completion of the epoch that a pending flush opened enters the output queue before the release.
 * Later flush: a held completion that waits because a flush is pending waits only for the flush that held it.
 * Places: no completion enters a queue beyond the places reserved in it, and no count passes its depth.
@@ -88,25 +101,41 @@ the value that a sequential reference expects it to read. The checks are:
 * Flush: ``drained`` rises only when memory holds every result of the closed epoch.
 * Single port: the quarter macros are written on odd cycles only, and the engine takes its access only in a
   skipped issue slot.
-* Starvation: a miss that owns the slot waits at most eight cycles in which the memory side is not the cause.
+* Fill progress: with one slot, a miss that may take the engine sees a fill land within eight cycles in which
+  neither the memory side nor a stalled completion link is the cause.
+* Wait: a parked miss that may take the engine (its older entries have left, it misses and it does not own the
+  engine) is passed over by at most ``TABLE_DEPTH`` - 1 jobs, counting every grant of the engine to another entry,
+  the ingress head's included. This is the job count that the specification's bound rests on.
 * The slice can empty from every state, with the link and the release free to move, so no completion is left
   waiting. No state is stuck.
 
-The model runs at two sizes, set by its constants. ``slice_pipeline`` has four requests, two markers and one
-quarter. ``slice_pipeline_three_flushes``, which the Makefile generates from the same file, has three requests,
+The model runs at four sizes, set by its constants. ``slice_pipeline`` has one slot, four requests, two markers and
+one quarter. ``slice_pipeline_three_flushes``, which the Makefile generates from the same file, has three requests,
 three markers and two quarters, which checks the quarter compare of the forwarding and a third flush. Both have a
-held queue and an output queue of two places. Lines and quarters are Rumur scalarsets, so states that differ only by
-naming the two lines or the two quarters the other way round are explored once.
+held queue and an output queue of two places. ``slice_pipeline_two_slots`` has two slots of two lines each, an
+in-flight table of three entries, an ingress queue of one entry, one output place, five requests and no flush. It is
+the smallest size at which a parked miss can be passed over by more jobs than its table has other entries: the
+environment may send a miss to the other slot in every cycle until the budget is spent.
+``slice_pipeline_six_requests`` is the same with six requests, so that one more miss can pass a waiting one. It
+leaves the liveness check to the smaller sizes (constant ``CHECK_EMPTY``), because that pass takes most of a run and
+would run past the limit at this size (section Results). Slots, lines and quarters are Rumur scalarsets, so states
+that differ only by naming them the other way round are explored once. With one slot only the oldest entry can
+replay, so neither the place of an entry nor ``turn`` can change a choice. The one-slot sizes therefore keep the
+entries in age order and ``turn`` at zero, which holds their state counts near those of release 1.1.
 
 Left out: Swap, CAS and the operand sizes, malformed requests (they make no memory access and have no slot order),
-the other two quarters, a second slot, the undo log (the rebuilt value is not modeled, and the index bound is an RTL
+the other two quarters, flushes with more than one slot (the drain takes the one slot that holds closed-epoch data,
+and the model asserts this), the undo log (the rebuilt value is not modeled, and the index bound is an RTL
 assertion), the log reads over AHB-Lite (they can delay a rebuild grant, as a full output queue does), the
-completion merge, and reset. The RTL's output queue has three places and its held queue 64. With three output
-places the order fault below needs one more waiting completion, and five requests are beyond a size that finishes.
-The model makes the issue choice from the state of the issue cycle, where the RTL registers its candidate in the
-odd cycle before. With the completion queues in place, four requests, two markers and two quarters ran past the
-limit (over two million states, and the liveness pass had hardly started). With one marker that size finished in
-248 s, too close to the limit to keep.
+completion merge, and reset. The wait is checked in jobs, not cycles. The cycle bound of the fill progress check is
+kept to one slot, because a cycle count at two slots more than doubles the states and ran past the limit. The RTL's
+output queue has three places and its held queue 64. With three output places the order fault below needs one more
+waiting completion, and five requests are beyond a size that finishes. The model makes the issue choice from the
+state of the issue cycle, where the RTL registers its candidate in the odd cycle before. The model therefore sees a
+held place that a rebuild frees in the odd cycle as free at the choice, as the patched RTL does, and it cannot show
+the released RTL's case in which the ingress head took that place ahead of a parked hit. With the completion queues
+in place, four requests, two markers and two quarters ran past the limit (over two million states, and the liveness
+pass had hardly started). With one marker that size finished in 248 s, too close to the limit to keep.
 
 The released rule
 -----------------
@@ -114,47 +143,93 @@ The released rule
 ``make model-released`` builds the model with ``RELEASED_RULE`` set and runs it on one thread, so the search stays
 breadth-first and prints the shortest trace, the same in every run. The target passes only when the verifier stops
 on the completion order check, and it is not part of ``make model``. The trace has 31 cycles, with ``cpl_ready``
-low except in cycles 25, 29 and 30. A to D are FetchAdds to one slot in arrival order, A to C on line 0 and D on
-line 1.
+low except in cycles 26, 30 and 31. A to D are FetchAdds to one slot in arrival order, A to C on line 0 and D on
+line 1. Since release 1.2 a parked miss waits for an issue slot to be given the engine, as in the RTL, so the
+trace runs one cycle later from D's arrival on than it did for release 1.1.
 
 =====  =====================================================================================================
 Cycle  Events
 =====  =====================================================================================================
-1-8    A misses and parks. Marker 1 is taken while A waits for its fill, and the epoch becomes 1. A replays
+1-9    A misses and parks. Marker 1 is taken while A waits for its fill, and the epoch becomes 1. A replays
        as a previous-epoch atomic and goes to the output queue, where it stays.
-9-15   B and C hit and are held. The drain writes line 0 back, and ``drained`` rises.
-15-18  D arrives, misses and parks in epoch 1. Line 0 is read out as its victim.
-20     ``release_held`` of flush 1.
-21-22  B is rebuilt and fills the output queue (A, B). C is still held. Marker 2 arrives and is taken at once
+10-16  B and C hit and are held. The drain writes line 0 back, and ``drained`` rises.
+16-19  D arrives, misses and parks in epoch 1. Line 0 is read out as its victim.
+21     ``release_held`` of flush 1.
+22-23  B is rebuilt and fills the output queue (A, B). C is still held. Marker 2 arrives and is taken at once
        (epoch 0).
-23-24  D's fill lands.
-25     The link takes A.
-26     D replays. Its epoch 1 is no longer the current one, so it reserves the free output place.
-27     C cannot be granted, because the output queue is full.
-29-30  B leaves, then D, while C is still held. The completion order check fails.
+24-25  D's fill lands.
+26     The link takes A.
+27     D replays. Its epoch 1 is no longer the current one, so it reserves the free output place.
+28     C cannot be granted, because the output queue is full.
+30-31  B leaves, then D, while C is still held. The completion order check fails.
 =====  =====================================================================================================
 
 With the new rule marker 2 waits at the ingress head until C has been rebuilt, D replays into the held queue
 behind C, and the completions leave as A, B, C, D.
 
+The released replay choice
+--------------------------
+
+``make model-starvation`` builds the two-slot size with ``RELEASED_REPLAY`` set and runs it on one thread, so the
+trace is the shortest one. The target passes only when the verifier stops on the wait check, and it is not part of
+``make model``. The trace has 33 cycles, with no flush and ``cpl_ready`` low except in cycles 18 and 30. Slot P
+holds lines a and c, and slot Q lines b and d. Every request misses, because each slot starts empty and the
+requests to one slot alternate between its lines.
+
+=====  =====================================================================================================
+Cycle  Events
+=====  =====================================================================================================
+2-3    A (P, a) arrives, parks at entry 0 and takes the free engine at once. ``turn`` stays at 0.
+4-5    B (Q, b) arrives and parks at entry 1. The engine is busy, so B waits for it.
+6-7    C (P, c) arrives and parks at entry 2, behind A on slot P.
+8-9    A's fill lands.
+11     A replays and frees entry 0. C now misses on a slot without older entries and waits for the engine.
+13     The engine goes to B, the lowest eligible entry. C is passed over once.
+14-15  D (Q, d) arrives and parks at entry 0, the lowest free one, behind B.
+16-17  B's fill lands.
+19     B replays and frees entry 1. D waits for the engine, at entry 0.
+21     The engine goes to D, the lowest eligible entry. C is passed over twice.
+22-25  Line b is read out as D's victim and written back.
+26-27  E (Q, b) arrives and parks at entry 1, behind D.
+28-29  D's fill lands.
+31     D replays. E waits for the engine, at entry 1.
+33     The engine goes to E, and C is passed over a third time with only two other entries in its table. The
+       wait check fails.
+=====  =====================================================================================================
+
+Each job of slot Q frees an entry below C, the next request to Q refills it, and that request is the lowest
+eligible entry when the engine frees again, so C would wait for as long as requests to Q kept coming. With the
+new rule the engine goes to B in cycle 13 as well, but ``turn`` then moves to 2, and in cycle 21 the first eligible
+entry at or above it is C, which takes the engine ahead of D.
+
 Results
 -------
 
-The runs below are those of 24 December 2026 on the project machine, by ``make model`` (four threads) and
-``make model-released`` (one thread). Other jobs kept the machine's load between 7 and 12 during the runs, and an
-earlier run of ``make model`` on the same day took 61, 86 and 112 s for the three models.
+The runs below are those of 25 December 2026 on the project machine, with the release 1.2 model, by ``make model``
+(four threads), ``make model-released`` and ``make model-starvation`` (one thread each). Other jobs kept the
+machine's load between 5 and 10 during the runs. ``make model`` took 517 s in all, compilation included. Earlier
+runs of the same sizes on that day under loads up to 30 took 99, 160 and 186 s for the first three pipeline sizes.
 
 ============================= ============ ============== ========= ===================================
 Model                         States       Rules fired    Run time  Result
 ============================= ============ ============== ========= ===================================
-flush_protocol                1,972,827    8,436,408      58 s      no error
-slice_pipeline                312,613      2,810,483      88 s      no error
-slice_pipeline_three_flushes  390,640      3,064,731      109 s     no error
-slice_pipeline_released       226,770      1,933,315      17 s      completion order check fails
+flush_protocol                1,972,827    8,436,408      37 s      no error
+slice_pipeline                326,160      2,670,662      103 s     no error
+slice_pipeline_three_flushes  425,731      3,113,595      127 s     no error
+slice_pipeline_two_slots      393,006      2,640,317      140 s     no error
+slice_pipeline_six_requests   1,398,220    10,266,434     37 s      no error (no liveness pass)
+slice_pipeline_released       241,257      1,879,185      21 s      completion order check fails
+slice_pipeline_starvation     197,332      1,345,015      19 s      wait check fails
 ============================= ============ ============== ========= ===================================
 
-The liveness pass takes most of each run. To see that the checks can fail, the pipeline model was also run with
-the changes below, at the size of ``slice_pipeline`` unless stated. These variants are not kept.
+Release 1.1's model took 312,613 and 390,640 states for the first two pipeline sizes and 226,770 for the released
+issue rule. The counts differ because the model changed: the table keeps its entries in place, and a parked miss
+is given the engine in an issue slot.
+
+The liveness pass takes most of each run. A two-slot run of 1.4 million states with the liveness pass took 634 s,
+which is why the six-request size leaves it out. To see that the checks can fail, the release 1.1 pipeline model
+was also run with the changes below, at the size of ``slice_pipeline`` unless stated. These variants are not kept,
+and they were not run again on the release 1.2 model, whose new checks fail as the last two rows show.
 
 ============================================================  ============================================
 Change                                                        Failing check
@@ -169,14 +244,17 @@ Forwarding on a line match alone, three-flush size            data (no error at 
 Released rule without the order check, three-flush size       later flush
 Miss not waiting for the slot's pipeline to empty             ownership (victim read)
 Parked replays disabled                                       liveness
-Starvation bound of four                                      starvation
+Starvation bound of four                                      starvation (now fill progress)
+Released replay choice, two-slot size (release 1.2 model)     wait
+Released issue rule (release 1.2 model)                       completion order
 ============================================================  ============================================
 
 Findings
 --------
 
-Three faults were found, and the specification was settled to remove them. M1 and M2 were found before the RTL was
-written. M3 is a fault of the RTL as released, which the extended pipeline model shows.
+Four faults were found, and the specification was settled to remove them. M1 and M2 were found before the RTL was
+written. M3 and M4 are faults of the RTL as released, which the extended pipeline model shows. M4 is the reason
+for release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -209,6 +287,14 @@ written. M3 is a fault of the RTL as released, which the extended pipeline model
        makes the entry wait for the third flush.
      - A marker is taken only when the held queue is empty (no entry, no reservation, no rebuild). Every held entry
        then belongs to the current epoch, keeps no epoch of its own and is rebuilt whenever no flush is pending.
+   * - M4
+     - A parked miss passed over without limit
+     - The trace of section The released replay choice. Each job of another slot frees a table entry below the
+       waiting miss, the next request to that slot refills it, and the lowest eligible entry gets the engine
+       again, so the waiting miss is passed over by every job of that slot.
+     - The replay choice takes turns from a pointer that moves past each entry given the engine, so at most
+       ``FWD_DEPTH`` - 1 jobs go ahead of a waiting miss. The specification derives a bound in cycles from that
+       count.
 
 The models also rest on these decisions and assumptions, which the specification states:
 
@@ -224,4 +310,27 @@ The models also rest on these decisions and assumptions, which the specification
 * A controller's flush covers every write beat that was sent before its ``mem<i>_flush_req`` rose, and a read
   returns the data of every write beat of that line sent before the read request.
 
-Each finding and each decision above is a testbench case.
+For the replay choice of release 1.2 we had to decide the following:
+
+* The wait is checked as a count of jobs, not of cycles. The model's engine takes other cycle counts than the RTL's
+  (its fill and write-back beats and credits come in any cycle), so a cycle bound in the model would not carry
+  over. The job count is what the rule limits, and the specification turns it into cycles from the RTL's own job.
+* A job counts against a waiting miss whenever the engine goes to another entry, including a miss at the ingress
+  head that takes it at once. A miss waits from the cycle in which its older entries have left and it misses, and
+  it stops waiting when it gets the engine.
+* The environment has a budget of requests, as in the other sizes. Five requests are the fewest with which the
+  released choice fails, and six are checked without the liveness pass. The argument for any number of requests is
+  the one in the specification. On the new rule no miss was passed over more than once at either size: a variant
+  with the check at one job passed both, and a variant that sets ``turn`` to the chosen entry itself rather than
+  the one after it passed at five requests.
+* With one slot the entries are kept in age order and ``turn`` at zero, since only the oldest entry can be chosen
+  there. That keeps the one-slot sizes near their release 1.1 state counts.
+* Flushes are left to the one-slot sizes, because the drain scan takes the lowest slot with closed-epoch data,
+  which a scalarset of slots cannot express.
+* ``turn`` moves only when an entry is given the engine, as the specification states. A variant that also moved
+  it on every hit replay passed both two-slot sizes, which are too small for the pattern by which such a pointer
+  starves a miss (specification, section Replay selection and forward progress). A size with three slots, four
+  entries and seven requests had explored ten million states after seven minutes without finishing, so that
+  case rests on the specification's argument, not on the model.
+
+Each finding and each decision above is a testbench case. The testbench checks the bound of M4 in every run.

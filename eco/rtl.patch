@@ -6,7 +6,7 @@
  // slot, and it may replay once all of them have left and either its line is present or it may start a fill.
 -// The hit bit of every entry on a slot is recomputed when a fill lands there.
 +// The hit bit of every entry on a slot is recomputed when a fill lands there. Replays take turns: the search
-+// for the next one starts at the entry after the last one that replayed or was given the fill engine.
++// for the next one starts at the entry after the last one that was given the fill engine.
  module pac_slice_table
    import pac_pkg::*;
  #(
@@ -41,11 +41,11 @@
    end
  
 -  // replay choice: lowest eligible entry
-+  // the entry after the last one that replayed or was given the fill engine goes first
++  // the entry after the last one given the fill engine goes first
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      turn <= '0;
-+    end else if (own_entry || release_entry) begin
++    end else if (own_entry) begin
 +      for (int index = 0; index < FWD_DEPTH; index++) begin
 +        if (entry_select[index]) begin
 +          turn <= TURN_WIDTH'(index + 1);

@@ -66,7 +66,7 @@ reason = "the flow swaps in the scan flip-flops after the floorplan and stitches
 # The ECO's size against the plan's estimate (Replay selection and forward progress, ECO)
 [[goal]]
 figure = "cells_added"
-max = 650
+max = 500
 
 [[goal]]
 figure = "cells_removed"
