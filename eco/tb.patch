@@ -1,0 +1,443 @@
+--- a/tb/pac_ref_model.sv
++++ b/tb/pac_ref_model.sv
+@@ -201,8 +201,13 @@
+     bit held;
+     bit held_wait_reported;
+     bit free_wait_reported;
++    bit parked_wait_reported;
+     longint accepted_cycle;
+     longint free_ready_at_accept;
++    longint parked_start;
++    longint port_stuck;
++    longint parked_wait;
++    bit behind_older;
+     int state_index;
+     logic [127:0] old_quarter;
+   endclass
+@@ -234,12 +239,17 @@
+   class pac_ref_model;
+     // A new-epoch request transferred before flush_ack rises completes within HELD_WAIT_LIMIT cycles with
+     // cpl_ready high after that flush_ack or, for a miss, after the last fill beat of its line, whichever
+-    // is later. No completion waits FREE_WAIT_LIMIT such cycles while no flush is pending. The in-flight
+-    // table replays its lowest eligible entry, so under a stream of misses to other slots a parked miss
+-    // can wait thousands of cycles (3,244 in the powerfail sweep), and the limit is set above that.
++    // is later. No completion waits FREE_WAIT_LIMIT such cycles while no flush is pending.
+     localparam int HELD_WAIT_LIMIT = 700;
+     localparam int FREE_WAIT_LIMIT = 4000;
+ 
++    // Forward progress: every request completes within PARKED_WAIT_LIMIT counted cycles of its slice
++    // (count_progress) after its transfer, or after the completion of the last older request of its slot
++    // if that came later. The limit is D * D + 27 * D + 231 for an in-flight table of D entries.
++    localparam int FWD_DEPTH = 8;
++    localparam int HELD_DEPTH = 64;
++    localparam int PARKED_WAIT_LIMIT = FWD_DEPTH * FWD_DEPTH + 27 * FWD_DEPTH + 231;
++
+     pac_mem_settings memory = new;
+     longint cycle;
+     bit core_judged;
+@@ -272,6 +282,16 @@
+     bit fill_pending [logic [33:0]];
+     int held_wait_max;
+     int free_wait_max;
++
++    // Counted cycles of each slice, requests of each slice not yet completed, and the last request
++    // taken on each slot
++    longint progress_cycles [SLICES];
++    int outstanding_of_slice [SLICES];
++    logic [15:0] last_of_slot [logic [10:0]];
++    logic [15:0] follower [logic [15:0]];
++    pac_expected starting[$];
++    logic [15:0] last_taken[$];
++    int parked_wait_max;
+     int completed;
+     int completed_of_slice [SLICES];
+     int writebacks;
+@@ -321,6 +341,7 @@
+     function void reset_all();
+       quarters.delete();
+       outstanding.delete();
++      clear_progress();
+       foreach (slot_order[index]) begin
+         slot_order[index].delete();
+         resident_valid[index] = 0;
+@@ -361,8 +382,14 @@
+       entry.held = epoch > flushes_done;
+       entry.held_wait_reported = 0;
+       entry.free_wait_reported = 0;
++      entry.parked_wait_reported = 0;
+       entry.accepted_cycle = cycle;
+       entry.free_ready_at_accept = free_ready_cycles;
++      entry.parked_start = -1;
++      entry.port_stuck = 0;
++      entry.parked_wait = 0;
++      entry.behind_older = 0;
++      take_progress(entry);
+       entry.well_formed = !is_malformed(request);
+       entry.completion.tag = request.tag;
+       entry.completion.size = request.size;
+@@ -420,6 +447,8 @@
+       if (entry.well_formed)
+         check(check_slot_order(entry));
+       check(check_wait(entry, 1));
++      check(check_parked_wait(entry, 1));
++      leave_progress(entry);
+ 
+       if (flush_acks < entry.epoch)
+         return $sformatf("tag %h of epoch %0d completed while the flush that opened its epoch was pending",
+@@ -543,8 +572,110 @@
+     endfunction
+ 
+     function void check_waits();
+-      foreach (outstanding[tag])
++      foreach (outstanding[tag]) begin
+         check(check_wait(outstanding[tag], 0));
++        check(check_parked_wait(outstanding[tag], 0));
++      end
++    endfunction
++
++    // Forward progress bookkeeping of a request taken on the link. Its count starts after the edge that
++    // transferred it, so it is set by the count of that edge's cycle.
++    function void take_progress(pac_expected entry);
++      logic [10:0] slot_key;
++      slot_key = {slice_of(entry.request.addr), slot_of(entry.request.addr)};
++      if (last_of_slot.exists(slot_key) && outstanding.exists(last_of_slot[slot_key])) begin
++        entry.behind_older = 1;
++        follower[last_of_slot[slot_key]] = entry.request.tag;
++      end
++      last_of_slot[slot_key] = entry.request.tag;
++      outstanding_of_slice[slice_of(entry.request.addr)]++;
++      starting.push_back(entry);
++      last_taken.push_back(entry.request.tag);
++      if (last_taken.size() > 2)
++        void'(last_taken.pop_front());
++    endfunction
++
++    // A completion: requests of its slot that waited for it start their count now
++    function void leave_progress(pac_expected entry);
++      int slice;
++      pac_expected next;
++      slice = slice_of(entry.request.addr);
++      outstanding_of_slice[slice]--;
++      if (follower.exists(entry.request.tag)) begin
++        if (outstanding.exists(follower[entry.request.tag])) begin
++          next = outstanding[follower[entry.request.tag]];
++          next.behind_older = 0;
++          next.parked_start = progress_cycles[slice];
++          next.port_stuck = 0;
++        end
++        follower.delete(entry.request.tag);
++      end
++    endfunction
++
++    // One cycle of the core clock, given the link signals of that cycle (cpl_ready, req_ready, and the
++    // completion on the link, if any) and whether each slice holds read and write credits with no fill
++    // outstanding. The cycle counts for a slice when cpl_ready is high, no flush is pending, the link
++    // carries no completion of another slice, the slice is not waiting on its memory link, and fewer
++    // than HELD_DEPTH of its requests are outstanding. It does not count for the two requests taken last
++    // while req_ready is low, because they may still sit in the request port.
++    function void count_progress(bit ready, bit flush_pending, bit request_ready, bit completion_valid,
++                                 logic [15:0] completion_tag, bit memory_ready [SLICES]);
++      int carried;
++      int waiting [SLICES];
++      bit counted [SLICES];
++      carried = -1;
++      if (completion_valid && outstanding.exists(completion_tag))
++        carried = slice_of(outstanding[completion_tag].request.addr);
++      foreach (waiting[slice])
++        waiting[slice] = outstanding_of_slice[slice];
++      foreach (starting[index])
++        waiting[slice_of(starting[index].request.addr)]--;
++      for (int slice = 0; slice < SLICES; slice++) begin
++        counted[slice] = ready && !flush_pending && (carried < 0 || carried == slice) && memory_ready[slice]
++                         && waiting[slice] < HELD_DEPTH;
++        if (counted[slice])
++          progress_cycles[slice]++;
++      end
++      if (!request_ready)
++        foreach (last_taken[index])
++          if (outstanding.exists(last_taken[index]) && counted[slice_of(outstanding[last_taken[index]].request.addr)]
++              && outstanding[last_taken[index]].parked_start >= 0)
++            outstanding[last_taken[index]].port_stuck++;
++      foreach (starting[index])
++        starting[index].parked_start = progress_cycles[slice_of(starting[index].request.addr)];
++      starting.delete();
++    endfunction
++
++    function longint parked_wait(pac_expected entry);
++      if (entry.parked_start < 0 || entry.behind_older)
++        return -1;
++      return progress_cycles[slice_of(entry.request.addr)] - entry.parked_start - entry.port_stuck;
++    endfunction
++
++    function string check_parked_wait(pac_expected entry, bit leaving);
++      longint waited;
++      waited = parked_wait(entry);
++      if (leaving) begin
++        entry.parked_wait = waited;
++        if (waited > parked_wait_max)
++          parked_wait_max = int'(waited);
++      end
++      if (waited > PARKED_WAIT_LIMIT && !entry.parked_wait_reported) begin
++        entry.parked_wait_reported = 1;
++        return $sformatf("tag %h to slice %0d slot %0d %s %0d counted cycles, over %0d", entry.request.tag,
++                         slice_of(entry.request.addr), slot_of(entry.request.addr),
++                         leaving ? "completed after" : "still waits after", waited, PARKED_WAIT_LIMIT);
++      end
++      return "";
++    endfunction
++
++    function void clear_progress();
++      foreach (outstanding_of_slice[slice])
++        outstanding_of_slice[slice] = 0;
++      last_of_slot.delete();
++      follower.delete();
++      starting.delete();
++      last_taken.delete();
+     endfunction
+ 
+     function int outstanding_count();
+@@ -554,6 +685,7 @@
+     // Requests lost by a core reset in mid-traffic
+     function void drop_outstanding();
+       outstanding.delete();
++      clear_progress();
+       foreach (slot_order[index])
+         slot_order[index].delete();
+     endfunction
+--- a/tb/pac_tb.sv
++++ b/tb/pac_tb.sv
+@@ -367,6 +367,15 @@
+   // New-epoch requests taken per slice while a flush is pending
+   int accepted_in_flush [8];
+ 
++  // Memory links as the forward-progress count sees them: read and write credits that each slice
++  // holds, and whether it waits for a fill. The controllers' outputs seen at the falling edge are
++  // those of the last rising edge, the slices' outputs those of the coming one.
++  int read_credits [8];
++  int write_credits [8];
++  bit fill_open [8];
++  bit fill_second [8];
++  longint watch_parked [logic [15:0]];
++
+   // Cases of the run and the counts at the start of the current one
+   string case_names[$];
+   int case_accepted;
+@@ -519,6 +528,9 @@
+     logic sampled_ack;
+     pac_expected entry;
+     string problem;
++    bit flush_open;
++    bit memory_ready [8];
++    completion_t sampled_completion;
+ 
+     coming = cycle + 1;
+     model.cycle = cycle;
+@@ -656,6 +668,7 @@
+ 
+     // The port takes the flush at the first edge at which it sees flush_req,
+     // after any request of that same edge
++    flush_open = model.epoch > model.flushes_done;
+     next_flush_req = flush_wanted && !core_in_reset;
+     if (model.core_judged && next_flush_req && flush_req !== 1'b1) begin
+       judge_flush_writebacks();
+@@ -682,6 +695,11 @@
+     end
+     if (model.core_judged && rst_n === 1'b1 && next_cpl_ready)
+       model.note_ready();
++    track_memory(memory_ready);
++    sampled_completion = completion_t'(sampled_data);
++    if (model.core_judged && rst_n === 1'b1)
++      model.count_progress(next_cpl_ready, flush_open, sampled_ready === 1'b1, sampled_valid === 1'b1,
++                           sampled_completion.tag, memory_ready);
+     if (model.core_judged && rst_n === 1'b1 && sampled_valid === 1'b1 && next_cpl_ready) begin
+       problem = model.complete(completion_t'(sampled_data), flush_acks, coming, entry);
+       model.check(problem);
+@@ -689,6 +707,8 @@
+       last_progress = cycle;
+       if (entry != null)
+         note_completed(entry.request.tag);
++      if (entry != null && kind_of.exists(entry.request.tag) && kind_of[entry.request.tag] == KIND_WATCH)
++        watch_parked[entry.request.tag] = entry.parked_wait;
+       if (entry != null)
+         note_completion(entry.request.tag, coming);
+       if (entry != null && fairness_on)
+@@ -719,6 +739,39 @@
+     return value;
+   endfunction
+ 
++  function automatic void track_memory(output bit memory_ready [8]);
++    for (int slice = 0; slice < 8; slice++) begin
++      if (rst_n !== 1'b1) begin
++        read_credits[slice] = 0;
++        write_credits[slice] = 0;
++        fill_open[slice] = 0;
++        fill_second[slice] = 0;
++        memory_ready[slice] = 0;
++        continue;
++      end
++
++      // controller's transfers at the last edge
++      if (mem_rd_credit[slice] === 1'b1)
++        read_credits[slice]++;
++      if (mem_wr_credit[slice] === 1'b1)
++        write_credits[slice]++;
++      if (mem_fill_valid[slice] === 1'b1) begin
++        if (fill_second[slice])
++          fill_open[slice] = 0;
++        fill_second[slice] = !fill_second[slice];
++      end
++      memory_ready[slice] = !fill_open[slice] && read_credits[slice] > 0 && write_credits[slice] > 0;
++
++      // slice's transfers at the coming edge
++      if (mem_rd_valid[slice] === 1'b1) begin
++        read_credits[slice]--;
++        fill_open[slice] = 1;
++      end
++      if (mem_wr_valid[slice] === 1'b1)
++        write_credits[slice]--;
++    end
++  endfunction
++
+   function automatic void present(source_t item);
+     logic [127:0] quarter;
+     logic [127:0] old_value;
+@@ -3241,6 +3294,109 @@
+     finish_case();
+   endtask
+ 
++  // Report of a watched request that must make progress
++  function automatic void report_watched(string what, logic [15:0] tag);
++    if (!completed_edge.exists(tag)) begin
++      model.fail($sformatf("%s: the watched request %h did not complete", what, tag));
++      return;
++    end
++    $display("%s: the watched request completed %0d cycles after its transfer, %0d counted cycles of its slice (limit %0d)",
++             what, watch_latency[tag], watch_parked[tag], pac_ref_model::PARKED_WAIT_LIMIT);
++  endfunction
++
++  // starve_trace
++  // The model's starvation trace on slice 0: A and C to slot P, B to slot Q, all misses. C parks behind A
++  // and is eligible for the fill engine once A has left. Each time a request of slot Q completes, the
++  // next one is sent with the other line of Q, so a Q entry below C always wants the engine when it is
++  // free. Never more than two Q requests are in flight, else one would park above C.
++  localparam int TRACE_SLOT_P = 5;
++  localparam int TRACE_SLOT_Q = 9;
++  localparam int TRACE_Q_REQUESTS = 120;
++
++  function automatic logic [15:0] trace_send(int slot, int line_tag, int kind = KIND_PLAIN);
++    return send(atomic(OP_FETCH_ADD, SIZE_64, atomic_addr(0, slot, line_tag, 0, SIZE_64, 0), random_operand()), 0, kind);
++  endfunction
++
++  task automatic test_starve_trace();
++    logic [15:0] first_tag;
++    logic [15:0] waiting_tag;
++    logic [15:0] slot_q[$];
++
++    memory_timing(20, 20, 1, 1);
++    first_tag = trace_send(TRACE_SLOT_P, 16'h6c0);
++    slot_q.push_back(trace_send(TRACE_SLOT_Q, 16'h6c2));
++    waiting_tag = trace_send(TRACE_SLOT_P, 16'h6c1, KIND_WATCH);
++    while (model.outstanding.exists(first_tag) || source.size() > 0 || presenting)
++      @(posedge clk);
++    slot_q.push_back(trace_send(TRACE_SLOT_Q, 16'h6c3));
++    for (int index = 2; index < TRACE_Q_REQUESTS; index++) begin
++      while (model.outstanding.exists(slot_q[0]) || source.size() > 0 || presenting)
++        @(posedge clk);
++      void'(slot_q.pop_front());
++      slot_q.push_back(trace_send(TRACE_SLOT_Q, index % 2 == 0 ? 16'h6c2 : 16'h6c3));
++    end
++    wait_quiet();
++    report_watched("starve_trace", waiting_tag);
++    finish_case();
++  endtask
++
++  // starve_stream
++  // Slice 4 holds one parked miss W in entry 2 while a stream of misses to other slots keeps two more
++  // entries busy. Each stream miss is sent as soon as one of the two before it completes, so the entry
++  // that a fill frees is taken again from the ingress queue before the fill engine is free.
++  localparam int STREAM_SLICE = 4;
++  localparam int STREAM_MISSES = 120;
++
++  task automatic test_starve_stream();
++    logic [15:0] waiting_tag;
++    int in_flight;
++
++    memory_timing(30, 30, 1, 2);
++    void'(send(random_atomic(STREAM_SLICE, 10, 16'h680, 0), 0));
++    void'(send(random_atomic(STREAM_SLICE, 11, 16'h680, 0), 0));
++    waiting_tag = send(random_atomic(STREAM_SLICE, 12, 16'h681, 0), 0, KIND_WATCH);
++    for (int index = 0; index < STREAM_MISSES; index++) begin
++      do begin
++        in_flight = model.outstanding_count() + source.size() + presenting - model.outstanding.exists(waiting_tag);
++        if (in_flight >= 2)
++          @(posedge clk);
++      end while (in_flight >= 2);
++      void'(send(random_atomic(STREAM_SLICE, 13 + index % 32, 16'h690 + index, random.below(4)), 0));
++    end
++    wait_quiet();
++    report_watched("starve_stream", waiting_tag);
++    finish_case();
++  endtask
++
++  // starve_held
++  // A new-epoch miss P on slice 5 parks during a flush, and new-epoch hits to other slots fill the held
++  // queue before its fill returns. After flush_ack the hits keep coming at the slice's own rate, so each
++  // held place that a rebuild frees is wanted at once. P must still replay.
++  localparam int STARVE_HITS = 1300;
++
++  task automatic test_starve_held();
++    logic [15:0] parked_tag;
++
++    memory_timing(10, 10, 1, 2);
++    warm_lines(HELD_SLICE, HELD_SLICE, 60, 8, 16'h6a0);
++    memory_timing(200, 200, 1, 2);
++    flush_latency(150);
++    accepted_in_flush[HELD_SLICE] = 0;
++    open_flush();
++    parked_tag = send(random_atomic(HELD_SLICE, 70, 16'h6a1, 0), 0, KIND_WATCH);
++    for (int index = 0; index < STARVE_HITS; index++)
++      void'(send(random_atomic(HELD_SLICE, 60 + index % 8, 16'h6a0, random.below(4)), 0, KIND_PLAIN, random.chance(50)));
++    quick_ack_drop(20);
++    wait_flush_ack();
++    check_held_full("starve_held", HELD_SLICE, HELD_SLICE);
++    finish_flush(0);
++    wait_quiet();
++    report_watched("starve_held", parked_tag);
++    memory_timing(10, 10, 1, 2);
++    flush_latency(4);
++    finish_case();
++  endtask
++
+   // Settings that every case starts from
+   function automatic void case_defaults(string name);
+     int name_hash;
+@@ -3282,7 +3438,8 @@
+       "workload", "latency", "same_line", "random", "backpressure", "flush", "reset_core", "reset_fabric",
+       "reset_min", "ahb", "slot", "powerfail", "evict_clean", "drain_epoch", "random_flush", "held_order",
+       "held_wait", "fabric_reset_log", "reset_edges", "flush_one_slice", "held_rebuild", "held_full",
+-      "held_replay", "held_stall", "held_same_line", "log_epoch", "powerfail_held", "workload_flush":
++      "held_replay", "held_stall", "held_same_line", "log_epoch", "powerfail_held", "workload_flush",
++      "starve_trace", "starve_stream", "starve_held":
+         return 1;
+       default:
+         return 0;
+@@ -3319,6 +3476,9 @@
+       "log_epoch": test_log_epoch();
+       "powerfail_held": test_powerfail_held();
+       "workload_flush": test_workload_flush();
++      "starve_trace": test_starve_trace();
++      "starve_stream": test_starve_stream();
++      "starve_held": test_starve_held();
+     endcase
+   endtask
+ 
+@@ -3363,6 +3523,9 @@
+ 
+     $display("held completions left at most %0d cycles with cpl_ready high after their flush_ack (limit %0d); other completions waited at most %0d such cycles with no flush pending (limit %0d)",
+              model.held_wait_max, pac_ref_model::HELD_WAIT_LIMIT, model.free_wait_max, pac_ref_model::FREE_WAIT_LIMIT);
++    $display("completions waited at most %0d counted cycles of their slice (limit %0d)", model.parked_wait_max,
++             pac_ref_model::PARKED_WAIT_LIMIT);
++    $display("FIGURE parked_wait_max %0d", model.parked_wait_max);
+     if (model.errors > 0)
+       $display("BENCH FAIL %0d errors, see the first ERROR lines above", model.errors);
+     else
