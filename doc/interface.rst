@@ -159,6 +159,9 @@ not raise ``flush_req`` again until ``flush_ack`` is low, so only one flush is p
 The epoch advances at the first edge at which the block samples ``flush_req`` high with no flush
 pending. A request transferred at that edge or earlier belongs to the old epoch, and one transferred
 later belongs to the new epoch. The epoch number counts these advances from the core reset, modulo 256.
+A flush is pending in every cycle that starts at or after the edge at which the epoch advances and ends
+before the first edge at which ``flush_ack`` is high. The cycle in which ``flush_ack`` is first high is
+not pending.
 
 ``flush_ack`` rises only when all of the following hold:
 
@@ -172,10 +175,14 @@ completion still queues behind the previous flush's held completions. Whether th
 before or after ``flush_ack`` rises is free. A flush needs the completion link to drain, so a host that holds
 ``cpl_ready`` low can stall it.
 
-A new-epoch request transferred before ``flush_ack`` rises completes within 700 cycles after
-``flush_ack`` rises or, for a miss, after the last fill beat of its line, whichever is later, counting
-only cycles in which ``cpl_ready`` is high (at ``FWD_DEPTH`` = 8). No completion waits for a flush that
-was not requested. A new flush may start while the previous flush's held completions are still
+A new-epoch request transferred before ``flush_ack`` rises completes within 810 cycles after
+``flush_ack`` rises or, for a miss, after the last fill beat of its line, whichever is later (at
+``FWD_DEPTH`` = 8). Only cycles in which ``cpl_ready`` is high and the memory link of the request's
+slice meets the condition of section Forward progress (no fill outstanding, credits held) count. The
+bound does not hold while the host keeps 64 or more requests to the slice outstanding after the
+release, because a full held queue can then hold a parked hit back without limit (specification,
+section Replay selection and forward progress). No completion waits for a flush that was not
+requested. A new flush may start while the previous flush's held completions are still
 leaving. Its new-epoch requests then wait until those have left, so ``req_ready`` can fall for up to
 about 700 cycles.
 
@@ -232,30 +239,46 @@ answer a fill request with data that includes every write beat to that line sent
 Forward progress
 ================
 
-Every request completes within a bound that depends only on ``FWD_DEPTH`` (*D*), whatever the traffic to
-other slots and other slices: *D*\ :sup:`2` + 27\ *D* + 231 counted cycles, which is 511 at *D* = 8 and
-2,119 at *D* = 32. The count starts after the edge at which the request is transferred on the request link.
-If an older request to the same slot of the same slice is still outstanding at that edge, it starts
-instead after the edge at which the last such request's completion is transferred, when that is later. It
-ends with the edge at which the request's own completion is transferred. A cycle counts for a request to
-slice *i* when all of the following hold:
+Every request transferred after the last core reset completes within a bound that depends only on
+``FWD_DEPTH`` (*D*), whatever the traffic to other slots and other slices: *D*\ :sup:`2` + 27\ *D* + 242
+counted cycles, which is 522 at *D* = 8 and 2,130 at *D* = 32. The count of a well-formed request starts
+after the edge at which it is transferred on the request link or, if that is later, after the edge at
+which the last completion among the older well-formed requests to its slot of the same slice is
+transferred. A malformed request counts from its own transfer. The count ends with the edge at which the
+request's own completion is transferred. A cycle counts for a request to slice *i* when all of the
+following hold:
 
 * ``cpl_ready`` is high and no flush is pending (section Flush handshake).
 * ``cpl_valid`` does not carry a completion of another slice.
 * No fill of slice *i* is outstanding, that is, it is not a cycle after a ``mem<i>_rd_valid`` up to and
   including the cycle of that fill's second beat. Slice *i* also holds at least one read credit and one
   write credit (credits returned less credits spent).
+* No undo-log read of slice *i* is in progress, that is, no AHB-Lite access to a LOG_WORD register with
+  slice *i* selected in LOG_SEL, from the ``hclk`` edge that samples its address phase to the ``hclk``
+  edge that ends its data phase.
 * Fewer than 64 requests to slice *i* are outstanding (transferred and not yet completed).
 * The request is not waiting at the port. With ``req_ready`` low, the two requests transferred last are
   still in the block's request registers, where a request to another slice can hold them, so those
   cycles do not count for them.
 
 The count leaves out what the slice does not control: the controller's response time, the share of the
-completion link that other slices take and a request port held up by another slice. It also leaves out
-cycles in which the slice's held queue could be full (64 outstanding requests), because a held queue
-kept full by later traffic can hold a parked hit back without limit. Cycles while a flush is pending are
-covered by the bound of section Flush handshake. The bound is derived in the specification (section
-Replay selection and forward progress) and is checked in every run of the testbench.
+completion link that other slices take, a request port held up by another slice and the undo-log
+register reads, which take the log's read port ahead of the rebuild of held completions. It also leaves
+out cycles in which the slice's held queue could be full (64 outstanding requests), because a held queue
+kept full by later traffic can hold a parked hit back without limit. How long a request waits while a
+flush is pending depends on the drain and on the controllers' flush, and the block does not bound it.
+After ``flush_ack``, a new-epoch request transferred before it also has the bound of section Flush
+handshake.
+
+``rst_n`` ends every outstanding fill and clears the outstanding count and the credit balances that the
+count uses. Requests in flight at a core reset are lost (section Core reset alone) and have no bound.
+
+``cpl_data`` carries no slice number, and a tag may be reused, so the second condition and the
+outstanding count can be measured at the ports only while tags are unique among outstanding requests.
+Otherwise the testbench attributes each completion to a slice by its reference model.
+
+The bound is derived in the specification (section Replay selection and forward progress) and is checked
+in every run of the testbench.
 
 Release 1.1 has no such bound. Its in-flight table gave the fill engine to the lowest eligible entry, so
 a parked miss could be passed over by the misses of other slots for as long as they kept arriving.
@@ -428,7 +451,9 @@ Where requests meet
    * - Flush against a pending miss
      - An old-epoch miss delays ``flush_ack`` until its fill, its execution and the write-back of its
        line. The flush does not wait for a new-epoch miss, but an old-epoch victim that such a miss
-       writes back counts toward the drain.
+       writes back counts toward the drain. The misses of a slice take its fill engine in turns, so up
+       to ``FWD_DEPTH`` - 1 new-epoch fills can go ahead of each old-epoch miss and delay
+       ``flush_ack`` by that much.
    * - Flush against requests queued in the top for a stalled slice
      - The marker reaches every slice behind all of its old-epoch requests, so the flush waits for them.
    * - Held completion against a full held queue
@@ -436,7 +461,10 @@ Where requests meet
        ingress head, and ``req_ready`` falls when the top can no longer pass requests on. The request
        link is in order, so requests to other slices wait too. Requests of the epoch that the
        pending flush closes are never blocked. Between a release and the next flush, requests also
-       wait for a held place while the last flush's held completions are still being rebuilt.
+       wait for a held place while the last flush's held completions are still being rebuilt. Only a
+       request that would issue waits there. One that must park (a miss, or an atomic behind a parked
+       one of its slot) still takes a free entry of the in-flight table, so a host that keeps the
+       held queue full can hold a parked hit back without limit (section Forward progress).
    * - Flush while the last flush's held completions are still leaving
      - The slice takes the new marker only once all of them have been rebuilt into its output queue,
        so none of them is passed by a later completion of its slot. Requests behind the marker wait
