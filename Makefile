@@ -142,10 +142,12 @@ eco_slice_env = ADDITIONAL_LEFS=$(CURDIR)/$(ECO_VIEWS)/pac_slice.lef ADDITIONAL_
 eco_top_vars = FLOW_VARIANT=eco FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $(CURDIR)/$(ECO_VIEWS)/pac_slice_fast.lib' \
 	TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(CURDIR)/$(ECO_VIEWS)/pac_slice_typ.lib'
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(ECO_VIEWS)/pac_slice.lef $(TOP_RESULTS)/6_final.gds
+$(TOP_ECO_RESULTS)/6_final.gds: $(ECO_VIEWS)/pac_slice.lef $(TOP_RESULTS)/6_final.gds flow/scripts/eco_top_def.tcl
 	rm -rf $(TOP_ECO_RESULTS) build/pac_top/objects/asap7/pac_top/eco build/pac_top/logs/asap7/pac_top/eco
 	mkdir -p $(TOP_ECO_RESULTS) build/pac_top/logs/asap7/pac_top/eco
-	cp $(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.def 6_final.v 6_1_fill.sdc 6_final.spef bump_sources.toml) $(TOP_ECO_RESULTS)/
+	cp $(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.v 6_1_fill.sdc 6_final.spef bump_sources.toml) $(TOP_ECO_RESULTS)/
+	ECO_TOP_DB=$(TOP_RESULTS)/6_final.odb ECO_TOP_DEF=$(TOP_ECO_RESULTS)/6_final.def $(LAYPNR) -exit -no_init \
+		flow/scripts/eco_top_def.tcl > build/pac_top/eco_def.log 2>&1 || (tail -20 build/pac_top/eco_def.log; false)
 	$(eco_slice_env) $(top_flow) $(eco_top_vars) do-gds > build/pac_top/eco_gds.log 2>&1 || (tail -30 build/pac_top/eco_gds.log; false)
 
 $(TOP_ECO_VIEWS)/pac_top.lef: $(TOP_ECO_RESULTS)/6_final.gds

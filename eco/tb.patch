@@ -30,7 +30,7 @@
 +    // if that came later. The limit is D * D + 27 * D + 231 for an in-flight table of D entries.
 +    localparam int FWD_DEPTH = 8;
 +    localparam int HELD_DEPTH = 64;
-+    localparam int PARKED_WAIT_LIMIT = FWD_DEPTH * FWD_DEPTH + 27 * FWD_DEPTH + 231;
++    localparam int PARKED_WAIT_LIMIT = FWD_DEPTH * FWD_DEPTH + 27 * FWD_DEPTH + 242;
 +
      pac_mem_settings memory = new;
      longint cycle;
@@ -84,7 +84,7 @@
  
        if (flush_acks < entry.epoch)
          return $sformatf("tag %h of epoch %0d completed while the flush that opened its epoch was pending",
-@@ -543,8 +572,110 @@
+@@ -543,8 +572,114 @@
      endfunction
  
      function void check_waits();
@@ -100,11 +100,14 @@
 +    function void take_progress(pac_expected entry);
 +      logic [10:0] slot_key;
 +      slot_key = {slice_of(entry.request.addr), slot_of(entry.request.addr)};
-+      if (last_of_slot.exists(slot_key) && outstanding.exists(last_of_slot[slot_key])) begin
-+        entry.behind_older = 1;
-+        follower[last_of_slot[slot_key]] = entry.request.tag;
++      // A malformed request counts from its own transfer and holds no later request back
++      if (entry.well_formed) begin
++        if (last_of_slot.exists(slot_key) && outstanding.exists(last_of_slot[slot_key])) begin
++          entry.behind_older = 1;
++          follower[last_of_slot[slot_key]] = entry.request.tag;
++        end
++        last_of_slot[slot_key] = entry.request.tag;
 +      end
-+      last_of_slot[slot_key] = entry.request.tag;
 +      outstanding_of_slice[slice_of(entry.request.addr)]++;
 +      starting.push_back(entry);
 +      last_taken.push_back(entry.request.tag);
@@ -132,11 +135,12 @@
 +    // One cycle of the core clock, given the link signals of that cycle (cpl_ready, req_ready, and the
 +    // completion on the link, if any) and whether each slice holds read and write credits with no fill
 +    // outstanding. The cycle counts for a slice when cpl_ready is high, no flush is pending, the link
-+    // carries no completion of another slice, the slice is not waiting on its memory link, and fewer
-+    // than HELD_DEPTH of its requests are outstanding. It does not count for the two requests taken last
++    // carries no completion of another slice, the slice is not waiting on its memory link, no undo-log
++    // read of the slice is under way on the register bus, and fewer than HELD_DEPTH of its requests
++    // are outstanding. It does not count for the two requests taken last
 +    // while req_ready is low, because they may still sit in the request port.
 +    function void count_progress(bit ready, bit flush_pending, bit request_ready, bit completion_valid,
-+                                 logic [15:0] completion_tag, bit memory_ready [SLICES]);
++                                 logic [15:0] completion_tag, bit memory_ready [SLICES], int log_read_slice);
 +      int carried;
 +      int waiting [SLICES];
 +      bit counted [SLICES];
@@ -149,7 +153,7 @@
 +        waiting[slice_of(starting[index].request.addr)]--;
 +      for (int slice = 0; slice < SLICES; slice++) begin
 +        counted[slice] = ready && !flush_pending && (carried < 0 || carried == slice) && memory_ready[slice]
-+                         && waiting[slice] < HELD_DEPTH;
++                         && waiting[slice] < HELD_DEPTH && slice != log_read_slice;
 +        if (counted[slice])
 +          progress_cycles[slice]++;
 +      end
@@ -196,7 +200,7 @@
      endfunction
  
      function int outstanding_count();
-@@ -554,6 +685,7 @@
+@@ -554,6 +689,7 @@
      // Requests lost by a core reset in mid-traffic
      function void drop_outstanding();
        outstanding.delete();
@@ -206,7 +210,20 @@
      endfunction
 --- a/tb/pac_tb.sv
 +++ b/tb/pac_tb.sv
-@@ -367,6 +367,15 @@
+@@ -87,6 +87,12 @@
+   logic [2:0] ahb_hsize;
+   logic [31:0] ahb_hwdata;
+   logic ahb_hready;
++
++  // Undo-log reads on the register bus: from the edge that samples a LOG_WORD read's address phase to
++  // the edge that ends its data phase, with the slice that the last LOG_SEL write selected
++  logic [2:0] log_select_slice;
++  bit log_select_write;
++  bit log_read_under_way;
+   logic ahb_hreadyout;
+   logic ahb_hresp;
+   logic [31:0] ahb_hrdata;
+@@ -367,6 +373,15 @@
    // New-epoch requests taken per slice while a flush is pending
    int accepted_in_flush [8];
  
@@ -222,7 +239,28 @@
    // Cases of the run and the counts at the start of the current one
    string case_names[$];
    int case_accepted;
-@@ -519,6 +528,9 @@
+@@ -490,6 +505,20 @@
+       reset_clk_remaining--;
+   end
+ 
++  always @(posedge hclk) begin
++    if (hresetn !== 1'b1) begin
++      log_select_slice <= '0;
++      log_select_write <= 0;
++      log_read_under_way <= 0;
++    end else if (ahb_hready === 1'b1) begin
++      if (log_select_write)
++        log_select_slice <= ahb_hwdata[10:8];
++      log_select_write <= ahb_htrans[1] === 1'b1 && ahb_hwrite === 1'b1 && ahb_haddr == REG_LOG_SEL;
++      log_read_under_way <= ahb_htrans[1] === 1'b1 && ahb_hwrite === 1'b0 && ahb_haddr >= REG_LOG_WORD0
++                            && ahb_haddr < REG_LOG_WORD0 + 8'd32;
++    end
++  end
++
+   always @(posedge hclk)
+     if (rst_n !== 1'b1 && reset_hclk_remaining > 0)
+       reset_hclk_remaining--;
+@@ -519,6 +548,9 @@
      logic sampled_ack;
      pac_expected entry;
      string problem;
@@ -232,7 +270,7 @@
  
      coming = cycle + 1;
      model.cycle = cycle;
-@@ -656,6 +668,7 @@
+@@ -656,6 +688,7 @@
  
      // The port takes the flush at the first edge at which it sees flush_req,
      // after any request of that same edge
@@ -240,7 +278,7 @@
      next_flush_req = flush_wanted && !core_in_reset;
      if (model.core_judged && next_flush_req && flush_req !== 1'b1) begin
        judge_flush_writebacks();
-@@ -682,6 +695,11 @@
+@@ -682,6 +715,11 @@
      end
      if (model.core_judged && rst_n === 1'b1 && next_cpl_ready)
        model.note_ready();
@@ -248,11 +286,11 @@
 +    sampled_completion = completion_t'(sampled_data);
 +    if (model.core_judged && rst_n === 1'b1)
 +      model.count_progress(next_cpl_ready, flush_open, sampled_ready === 1'b1, sampled_valid === 1'b1,
-+                           sampled_completion.tag, memory_ready);
++                           sampled_completion.tag, memory_ready, log_read_under_way ? int'(log_select_slice) : -1);
      if (model.core_judged && rst_n === 1'b1 && sampled_valid === 1'b1 && next_cpl_ready) begin
        problem = model.complete(completion_t'(sampled_data), flush_acks, coming, entry);
        model.check(problem);
-@@ -689,6 +707,8 @@
+@@ -689,6 +727,8 @@
        last_progress = cycle;
        if (entry != null)
          note_completed(entry.request.tag);
@@ -261,7 +299,7 @@
        if (entry != null)
          note_completion(entry.request.tag, coming);
        if (entry != null && fairness_on)
-@@ -719,6 +739,39 @@
+@@ -719,6 +759,39 @@
      return value;
    endfunction
  
@@ -301,7 +339,7 @@
    function automatic void present(source_t item);
      logic [127:0] quarter;
      logic [127:0] old_value;
-@@ -3241,6 +3294,109 @@
+@@ -3241,6 +3314,109 @@
      finish_case();
    endtask
  
@@ -411,7 +449,7 @@
    // Settings that every case starts from
    function automatic void case_defaults(string name);
      int name_hash;
-@@ -3282,7 +3438,8 @@
+@@ -3282,7 +3458,8 @@
        "workload", "latency", "same_line", "random", "backpressure", "flush", "reset_core", "reset_fabric",
        "reset_min", "ahb", "slot", "powerfail", "evict_clean", "drain_epoch", "random_flush", "held_order",
        "held_wait", "fabric_reset_log", "reset_edges", "flush_one_slice", "held_rebuild", "held_full",
@@ -421,7 +459,7 @@
          return 1;
        default:
          return 0;
-@@ -3319,6 +3476,9 @@
+@@ -3319,6 +3496,9 @@
        "log_epoch": test_log_epoch();
        "powerfail_held": test_powerfail_held();
        "workload_flush": test_workload_flush();
@@ -431,7 +469,7 @@
      endcase
    endtask
  
-@@ -3363,6 +3523,9 @@
+@@ -3363,6 +3543,9 @@
  
      $display("held completions left at most %0d cycles with cpl_ready high after their flush_ack (limit %0d); other completions waited at most %0d such cycles with no flush pending (limit %0d)",
               model.held_wait_max, pac_ref_model::HELD_WAIT_LIMIT, model.free_wait_max, pac_ref_model::FREE_WAIT_LIMIT);

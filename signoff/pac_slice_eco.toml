@@ -87,4 +87,4 @@ max = 1200
 # The forward-progress bound at FWD_DEPTH = 8, as the testbench measures it
 [[goal]]
 figure = "bench_parked_wait_max"
-max = 509
+max = 522

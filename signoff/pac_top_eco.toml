@@ -2,7 +2,8 @@ include = ["signoff/pac_top.limits.toml", "signoff/pac_top.coverage.toml", "sign
 design = "designs/pac_top_eco.json"
 
 # Release 1.2: the top is not laid out again. Its released layout takes the ECO'd slice, whose
-# GDS is merged into the top's again.
+# GDS is merged into the top's again, and its DEF is written again from the released database, so
+# that the frozen check compares two files of one layout.
 [files]
 synth = "build/synth/pac_top/synth.v"
 def = "build/pac_top/results/asap7/pac_top/eco/6_final.def"
