@@ -379,3 +379,124 @@ released rule.
      - A slice takes a marker only with its held queue empty, and held entries keep no epoch.
      - ``make model-released`` (the trace), ``make model`` (the new rule), ``held_order``,
        ``held_rebuild``, ``held_full``
+   * - M4
+     - Under a stream of misses to other slots, each fill frees a table entry below a waiting miss,
+       the next miss refills it and is again the lowest eligible entry, so the waiting miss never
+       gets the fill engine (release 1.1's replay choice).
+     - high
+     - Release 1.2's rotating replay choice (plan, section Replay selection and forward progress),
+       with the bound of the interface specification, section Forward progress.
+     - ``make model-starvation`` (the trace), ``make model`` (the new choice), ``starve_trace``,
+       ``starve_stream``, the bound in every testbench run
+
+Release 1.2 replay review
+=========================
+
+Release 1.2 changes the in-flight table's replay choice and states a forward-progress bound in port
+terms (plan, section Replay selection and forward progress, and the interface specification,
+section Forward progress). The changed specification was reviewed from the requirements and the two
+specifications alone, working cycle by cycle through a miss stream to other slots while one entry
+waits, every entry parked on one slot, a full held queue that makes hits ineligible, a flush marker
+and a drain while entries wait, a power-fail sequence with parked entries, and each reset alone in
+mid-replay. The review recomputed every term of the bound and found them right as written. Rows P1
+to P13 are its findings. P1 and P2 are not fixed by release 1.2, and P2's case has not been run.
+The cases that the review found sound (the miss stream, a parked hit while the engine is busy,
+every entry on one slot, the marker and the drain, power failure, core reset, fabric reset and both
+resets together) are the runs of the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - After a release the held queue stays full. Entries 0 to 3 hold a chain of atomics to one line,
+       entry 4 a hit W, and ``turn`` is 5. In each odd cycle with a rebuild grant the lowest eligible
+       chain entry wins, and in each odd cycle without one the ingress head parks the next follower
+       at the lowest free entry. W never replays, with no flush pending and ``cpl_ready`` high.
+     - high
+     - Not fixed. Release 1.1 behaves the same. The bound does not count cycles with 64 or more
+       requests of the slice outstanding, which this case needs. The fix (the ingress head takes no
+       current-epoch request while the held queue has no free place) changes the ingress head's
+       parking, whose cone reaches the table's and ingress queue's registers, beyond this ECO.
+     - not run; ``starve_held`` runs the freed place of a same-cycle rebuild
+   * - P2
+     - The held-wait figure (656 cycles, checked at 700) counted fill jobs at no cycles. With a fill
+       latency of 150 cycles, a hit behind eight parked misses and six queued ones completes about
+       810 cycles after ``flush_ack``.
+     - high
+     - The figure now counts only cycles with no fill outstanding and a read and a write credit
+       held, and is 810 at ``FWD_DEPTH`` = 8. The testbench's 700-cycle check is release 1.1's and is
+       not changed.
+     - not run
+   * - P3
+     - Register reads of the undo log take odd cycles in which rebuild grants would fall, so five
+       reads during a wait add about ten counted cycles to it.
+     - medium
+     - A cycle does not count while an undo-log read of the slice is under way on the register bus.
+     - ``ahb``, ``log_epoch`` and ``starve_stream`` in one run, with the bound checked
+   * - P4
+     - At the end of a drain the registered drain request hides a waiting miss for one odd cycle, and
+       the ingress head's miss takes the engine. With controllers that acknowledge at once, about
+       five cycles of that job fall after ``flush_ack`` and count.
+     - medium
+     - The bound gains a term of 11 cycles: *D*\ :sup:`2` + 27\ *D* + 242, 522 at ``FWD_DEPTH`` = 8.
+     - ``flush``, ``drain_epoch``, ``random_flush``, with the bound checked
+   * - P5
+     - A well-formed miss A, a malformed M and a well-formed R to one slot. M completes early, and R's
+       count started at M's completion, so it took in A's whole wait.
+     - medium
+     - A well-formed request counts from the last completion among the older well-formed requests of
+       its slot. A malformed request counts from its own transfer.
+     - every run (the reference model's count), ``random``
+   * - P6
+     - A core reset with a fill outstanding left the count undefined, and requests in flight at a
+       reset were still promised completion.
+     - low
+     - text: the bound covers requests transferred after the last core reset, and the reset ends
+       outstanding fills and clears the counts.
+     - ``reset_core``, ``reset_edges``
+   * - P7
+     - Completions carry no slice number, and a tag may repeat, so the per-slice conditions cannot be
+       measured at the ports alone.
+     - low
+     - text: the bound is measured with tags unique among outstanding requests, or through a reference
+       model that knows each request's slice.
+     - every run (the reference model assigns each completion)
+   * - P8
+     - "Flush pending" was defined only by the STATUS register, and the wait of an old-epoch request
+       during a flush was said to be covered by a bound that starts at ``flush_ack``.
+     - low
+     - text: the pending interval is defined by its edges, and the wait during a flush is stated
+       as not bounded by the block.
+     - ``flush``
+   * - P9
+     - The rebuild latency that the 134-cycle term needs was not stated.
+     - low
+     - text: the cycles from a rebuild grant to the completion link are given (at most 131).
+     - none (text)
+   * - P10
+     - What the ingress head does when the table is full was not stated.
+     - low
+     - text: a malformed request or a hit to a slot with no parked entry issues without an entry,
+       anything else parks, and with the table full it waits at the head.
+     - ``slot``, ``held_full``
+   * - P11
+     - The wording of the idle-slot term gave 72 cycles at ``FWD_DEPTH`` = 8 against its value of 58.
+     - low
+     - text
+     - none (text)
+   * - P12
+     - The pointer's width and range were stated inconsistently for depths that are not powers of two.
+     - low
+     - text: ceil(log2 ``FWD_DEPTH``) bits, loaded with the entry's index plus one in that width.
+     - none (the bench runs ``FWD_DEPTH`` = 8)
+   * - P13
+     - Up to ``FWD_DEPTH`` - 1 new-epoch fills can go ahead of an old-epoch miss, against "one fill".
+     - low
+     - text
+     - ``drain_epoch``
