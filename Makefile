@@ -302,6 +302,13 @@ figures:
 	python3 scripts/ir_map.py $(TOP_IR)/ir/VSS.voltage.csv 0.63 $(FIGURES)/pac_top_ir_vss.png --ground --width 300
 	python3 -B scripts/die_ir_map.py $(SLICE_SIGNOFF) $(TOP_IR) 0.63 $(FIGURES)/pac_die_ir --width 600
 
+# Release 1.2's pictures: the ECO'd slice and its drop maps from its sign-off run
+.PHONY: figures-eco
+figures-eco:
+	$(call picture,$(ECO_RESULTS)/6_final.def,$(FIGURES)/pac_slice_eco_routed.png,400,)
+	python3 scripts/ir_map.py $(ECO_SLICE_SIGNOFF)/ir/VDD.voltage.csv 0.63 $(FIGURES)/pac_slice_eco_ir_vdd.png --width 240
+	python3 scripts/ir_map.py $(ECO_SLICE_SIGNOFF)/ir/VSS.voltage.csv 0.63 $(FIGURES)/pac_slice_eco_ir_vss.png --ground --width 240
+
 # Sign-off of both levels from a clean checkout, then the project's own checks and the
 # hand-off views. The slice goes first, because the top's levels check reads its run. Every
 # step runs, and the target fails at the end if any of them did.
