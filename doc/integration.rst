@@ -10,8 +10,32 @@ edges, and the register bus and scan on the east edge. This note covers what the
 place it, feed it and drive it. The behaviour at the ports is specified in the interface
 specification, and the reasons behind the sizes are in the specification.
 
-This note is for release 1.1. Section Changes from release 1.0 lists what the chip team must take
+This note is for release 1.2. Section Changes from release 1.1 lists what the chip team must take
 over, and section Results gives the signed-off figures.
+
+Changes from release 1.1
+========================
+
+Release 1.2 is a functional ECO on release 1.1's routed slice. The top is not laid out again.
+
+* Forward progress. Every request now completes within a stated number of counted cycles, 522 at
+  ``FWD_DEPTH`` = 8, whatever the traffic to other slots (interface specification, section Forward
+  progress, which says which cycles count and from when). Release 1.1 has no such bound: under a
+  stream of misses to other slots of one slice a parked miss could wait without limit, and a
+  requester could see a completion timeout. The in-flight table's replay choice now takes turns
+  among its entries.
+* Views that change. The slice's GDS, routed netlist, Liberty views and parasitics are new, and so
+  are the top's GDS (the slices merged again), its Liberty views and its parasitics around the
+  slices. The slice's LEF is unchanged (same checksum), as are its outline, pins, grid and M6
+  reservation, the top's DEF, netlist and pins, and every port budget. Take the whole hand-off set
+  of release 1.2; its checksums are in the run record of the release.
+* Held-wait figure. The wait of a new-epoch request after ``flush_ack`` is stated again as 810
+  counted cycles at ``FWD_DEPTH`` = 8 (interface specification, section Flush handshake), counting
+  only cycles in which the slice has no fill outstanding. Release 1.1 stated 700 cycles, which a
+  slow controller can exceed.
+* A known limit of both releases: a host that keeps 64 or more requests to one slice outstanding
+  after a flush's release, with a chain of atomics to one line, can hold a parked hit back without
+  limit (document Design Review, row P1). The forward-progress bound does not count those cycles.
 
 Changes from release 1.0
 ========================
@@ -32,8 +56,9 @@ Changes from release 1.0
   across back-to-back flushes must not use release 1.0.
 * Flush pacing. A slice takes a new flush marker only after the previous flush's held completions
   have left it, so a flush that starts while they are still leaving can hold ``req_ready`` low for
-  up to about 700 cycles with ``cpl_ready`` high. Every new-epoch request completes within 700
-  cycles after ``flush_ack`` (after its fill for a miss), counting cycles with ``cpl_ready`` high.
+  up to about 700 cycles with ``cpl_ready`` high. Release 1.1 stated that every new-epoch request
+  completes within 700 cycles after ``flush_ack`` (after its fill for a miss), counting cycles with
+  ``cpl_ready`` high; release 1.2 states 810 counted cycles (above).
   The power-fail hold-up figure grows for short fill latencies (specification, section Power-fail
   hold-up).
 * Clock insertion. The mean arrival of ``clk`` at the block's registers, from which every port
