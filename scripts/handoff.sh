@@ -23,7 +23,7 @@ mkdir -p "$out"
 pids=
 for level in $levels; do
   mkdir -p "$work"
-  python3 scripts/handoff_sdc.py --config "signoff/$level$suffix.toml" --signoff "build/signoff/$level$suffix" \
+  python3 scripts/handoff_sdc.py --config "signoff/$level$suffix.toml" --level "$level" --signoff "build/signoff/$level$suffix" \
     --out "$work/$level" --corners $corners > "$work/$level.log" 2>&1 &
   pids="$pids $!"
 done
