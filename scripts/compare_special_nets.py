@@ -10,7 +10,7 @@ def sections(path):
     special = re.search(r'\nSPECIALNETS \d+ ;(.*?)\nEND SPECIALNETS', text, re.S)
     if not special:
         raise SystemExit('FAIL grid: %s has no SPECIALNETS section' % path)
-    for entry in special.group(1).split('\n- ')[1:]:
+    for entry in re.split(r'\n\s*- ', special.group(1))[1:]:
         name = entry.split()[0]
         shapes = []
         for part in re.split(r'\s(?=\+ (?:ROUTED|FIXED|COVER|SHIELD)\b|NEW\b)', entry):
