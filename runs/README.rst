@@ -61,6 +61,11 @@ Run  Level  Threads       Stage reached                WNS (ps)  TNS (ps)  Hold 
 18f  top    not recorded  GDS (attempt 2, slice 18f)   +69.6     0         +4.7        0          0 (router)  21,960 cells, sign-off slack
 18r  slice  8             release run (--release)      +40.5     0         +3.6 (FF)   2 tracks   0 (deck)    42,707 cells, 55.21%, PASS
 18r  top    8             release run (--release)      +69.6     0         +4.7 (FF)   0          0 (deck)    21,960 cells, PASS
+19a  slice  8             ECO at global route          -118.5    -484.4    +8.0 (FF)   not read   not run     428 cells copied in, 142 removed
+19b  slice  8             ECO, repaired at GR          +22.0     0         +8.0 (FF)   not read   not run     23 ECO cells resized
+19c  slice  8             ECO to GDS                   +24.4     0         +6.3 (FF)   not read   0 (router)  42,993 cells, 55.30%
+19r  slice  8             release run (--release)      +40.5     0         +3.6 (FF)   not read   0 (deck)    42,993 cells, 55.30%, PASS
+19t  top    8             full sign-off (--record)     +69.6     0         +4.7 (FF)   0          0 (deck)    21,960 cells, PASS
 ===  =====  ============  ===========================  ========  ========  ==========  =========  ==========  =============================
 
 Each decision is recorded beside this table (``rNN_*.rst``).

@@ -1,14 +1,121 @@
 Sign-off excerpts
 =================
 
-Short excerpts of the reports of run 18r, the release runs of release 1.1, copied from their logs:
-on one clean checkout of commit a175eef with ``build/`` a link to an empty folder under
+Short excerpts of the reports of run 19, the release runs of release 1.2, and of run 18r, the
+release runs of release 1.1, copied from their logs. Run 18r was made on one clean checkout of
+commit a175eef with ``build/`` a link to an empty folder under
 ``/var/cache``, ``make views-pac_slice FLOW_CORES=8`` (the slice from synthesis to GDS and its
 views), ``make signoff-pac_slice FLOW_CORES=8 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--release`` (the slice's
 sign-off), ``make views-pac_top FLOW_CORES=8`` beside it (the top to GDS and its views), then
 ``make signoff-pac_top FLOW_CORES=8 SIGNOFF_FLAGS=--release`` (the top's sign-off, the hand-off
 views and the own checks). Most notes of the checks are left out. Run 17's excerpts (release 1.1's
 first build, before the slice fix) and run 15b's (release 1.0) follow.
+
+Release 1.2 (run 19)
+====================
+
+Run 19's release runs were made on one clean checkout (``build/`` a link to an empty folder under
+``/var/cache``): ``make eco-pac_top views-eco-pac_top eco-scan-netlists eco-frozen FLOW_CORES=8``
+(release 1.1's levels to GDS, the ECO, and the views), ``make record-eco`` on commit 15c9ef8, then
+on commit 6cffd62, which only adds the record, ``make signoff-eco-pac_slice
+SIGNOFF_FLAGS=--release SIGNOFF_CORES=14`` and ``make signoff-eco-pac_top SIGNOFF_FLAGS=--record
+SIGNOFF_CORES=14`` (the top's run, the hand-off views and the own checks).
+
+Slice after the ECO, run 19r (``signoff run -j 14 --release signoff/pac_slice_eco.toml``, 46 minutes)
+------------------------------------------------------------------------------------------------------
+
+::
+
+    signoff 1.6d: pac_slice_eco (block, asap7); logs in /var/cache/pac-rel6/signoff/pac_slice_eco
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 64 s
+    PASS  grid         7 of 7 items passed, 76 s
+    PASS  size         2 of 2 items passed, 78 s
+    PASS  structure    6 of 6 items passed, 90 s
+    PASS  macros       11 of 11 items passed, 127 s
+    PASS  crossings    2 of 2 items passed, 181 s
+    PASS  parasitics   3 of 3 items passed, 235 s
+    PASS  electrical   13 of 13 items passed, 239 s
+    PASS  slack        36 of 36 items passed, 252 s
+    PASS  corners      11 of 11 items passed, 256 s
+    PASS  frozen       7 of 7 items passed, 267 s
+    PASS  design       14 of 14 items passed, 267 s
+    PASS  lvs          7 of 7 items passed, 376 s
+    PASS  equiv        6 of 6 items passed, 835 s
+    PASS  rtl          6 of 6 items passed, 1201 s
+    PASS  coverage     4 of 4 items passed, 1573 s
+    PASS  routing      6 of 6 items passed, 1701 s
+    PASS  exceptions   3 of 3 items passed, 1784 s
+    PASS  constrained  19 of 19 items passed, 1785 s
+    PASS  clocks       10 of 10 items passed, 1785 s
+    PASS  sdc          20 of 20 items passed, 1788 s
+    PASS  bench        15 of 15 items passed, 1864 s
+    PASS  drc          3 of 3 items passed, 1948 s
+    PASS  gatesim      24 of 24 items passed, 2204 s
+    PASS  mutants      2 of 2 items passed, 2268 s
+    PASS  power        3 of 3 items passed, 2646 s
+    PASS  ir           2 of 2 items passed, 2767 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS pac_slice_eco: 31 passed; not applicable: antenna, levels, faults
+
+Figures of that run: setup +40.5 ps (SS), hold +23.0 (SS) and +3.6 ps (FF), 42,993 cells, 55.30%,
+power 23.33 mW, drop 0.147% (VDD) and 0.137% (VSS), coverage 100/100%, mutants 29 of 30 and 20 of
+20 (survivor 22, ``read_dirty_old`` stuck at 1), frozen figures: 428 cells added, 142 removed,
+none resized or moved, 1,123 nets routed again, ``bench_parked_wait_max`` 39 (126 at most over
+all runs).
+
+Top with the ECO'd slices, run 19t (``signoff run -j 14 --record signoff/pac_top_eco.toml``, 72 minutes)
+----------------------------------------------------------------------------------------------------------
+
+::
+
+    signoff 1.6d: pac_top_eco (block, asap7); logs in /var/cache/pac-rel6/signoff/pac_top_eco
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 66 s
+    PASS  size         2 of 2 items passed, 88 s
+    PASS  structure    7 of 7 items passed, 96 s
+    PASS  parasitics   3 of 3 items passed, 130 s
+    PASS  grid         7 of 7 items passed, 141 s
+    PASS  electrical   13 of 13 items passed, 141 s
+    PASS  slack        42 of 42 items passed, 146 s
+    PASS  corners      11 of 11 items passed, 162 s
+    PASS  crossings    6 of 6 items passed, 165 s
+    PASS  equiv        6 of 6 items passed, 171 s
+    PASS  design       14 of 14 items passed, 192 s
+    PASS  frozen       25 of 25 items passed, 206 s
+    PASS  rtl          6 of 6 items passed, 235 s
+    PASS  macros       7 of 7 items passed, 235 s
+    PASS  bench        16 of 16 items passed, 1015 s
+    PASS  coverage     4 of 4 items passed, 1132 s
+    PASS  clocks       16 of 16 items passed, 1251 s
+    PASS  exceptions   3 of 3 items passed, 1251 s
+    PASS  constrained  19 of 19 items passed, 1254 s
+    PASS  routing      6 of 6 items passed, 1286 s
+    PASS  sdc          21 of 21 items passed, 1299 s
+    PASS  power        4 of 4 items passed, 1563 s
+    PASS  lvs          7 of 7 items passed, 1648 s
+    PASS  gatesim      24 of 24 items passed, 1862 s
+    PASS  ir           2 of 2 items passed, 1876 s
+    PASS  mutants      2 of 2 items passed, 2780 s
+    PASS  drc          3 of 3 items passed, 4299 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       24 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pac_top_eco: 31 passed; not applicable: antenna, faults, record
+
+Figures of that run: setup +69.6 ps (SS), hold +28.5 (SS) and +4.7 ps (FF), 21,960 own cells,
+power 194.45 mW with the slices (own 7.854 mW), drop 1.126% (VDD) and 1.197% (VSS), coverage
+99.78/99.75%, mutants 29 of 30 and 20 of 20 (survivor 7, the register file's request match),
+frozen 25 of 25 items against release 1.1's top, levels on the slice's run 19r. The run wrote the
+record and was not a release run.
 
 Release 1.1 (run 18r)
 =====================
