@@ -25,10 +25,14 @@ Release 1.2 is a functional ECO on release 1.1's routed slice. The top is not la
   requester could see a completion timeout. The in-flight table's replay choice now takes turns
   among its entries.
 * Views that change. The slice's GDS, routed netlist, Liberty views and parasitics are new, and so
-  are the top's GDS (the slices merged again), its Liberty views and its parasitics around the
-  slices. The slice's LEF is unchanged (same checksum), as are its outline, pins, grid and M6
-  reservation, the top's DEF, netlist and pins, and every port budget. Take the whole hand-off set
-  of release 1.2; its checksums are in the run record of the release.
+  are the top's GDS (the slices merged again) and its Liberty views, which carry the slices' new
+  timing. The slice's LEF and the top's LEF and netlist keep release 1.1's checksums, as do the
+  slice's outline, pins, grid and M6 reservation and every port budget. The top's parasitics
+  differ from release 1.1's only in their date line. The top's stand-alone SDCs differ only in the
+  header line that names their source run, and the slice's also in the register clock pin that the
+  port budgets count from, which the SDC writer picks near the mean arrival of each corner
+  (``operand[184]`` for ``operand[217]`` of one table entry). Take the whole hand-off set of release 1.2; its checksums are
+  in ``runs/r19_handoff_SHA256SUMS.txt``.
 * Held-wait figure. The wait of a new-epoch request after ``flush_ack`` is stated again as 810
   counted cycles at ``FWD_DEPTH`` = 8 (interface specification, section Flush handshake), counting
   only cycles in which the slice has no fill outstanding. Release 1.1 stated 700 cycles, which a
