@@ -372,6 +372,15 @@ The workload's activity comes from a simulation without cell delays, so glitch p
 Results
 =======
 
+Release 1.2's figures come from run 19, on one clean checkout with an empty build folder: the
+ECO'd slice reached SIGNOFF PASS under ``--release`` (setup +40.5 ps, hold +23.0 and +3.6 ps, 23.33
+mW, drop 0.147% and 0.137%), and the top with the ECO'd slices reached SIGNOFF PASS in a whole run
+that was not a release run (setup +69.6 ps, hold +28.5 and +4.7 ps, 194.45 mW with the slices,
+drop 1.126% and 1.197%, DRC 0 beyond stock classes, LVS pass). Flat timing across the top and its
+eight slices gives +46.1 ps of setup (the ECO's path into the issue unit's candidate registers)
+and +3.6 ps of hold at FF, and the scan shift passes through all 35 chains. The table below is
+release 1.1's.
+
 The figures below come from run 18r, the release runs of release 1.1 on a clean checkout with an
 empty build folder (commit a175eef): the sign-off runs of the routed slice and top under
 ``--release`` and the project's own checks on the same layouts, as listed in the README's table of
