@@ -74,6 +74,39 @@
    end
  
    assign pick_found = |eligible;
+--- a/rtl/pac_slice_issue.sv
++++ b/rtl/pac_slice_issue.sv
+@@ -68,6 +68,7 @@
+ 
+   input  logic                     out_space,
+   input  logic                     held_space,
++  input  logic                     held_freed,
+   input  logic                     held_busy,
+   output logic                     reserve_out,
+   output logic                     reserve_held,
+@@ -146,13 +147,21 @@
+   // because that atomic still writes the slot in the next odd cycle.
+   assign skip_next = engine_wants_skip && !(stage_atomic && (stage_slot == engine_slot));
+ 
++  // The ingress head is a candidate only while the held queue has a free place, counting one that a
++  // rebuild frees in this odd cycle. With none, every request at the head is held-bound and could only
++  // park, and a marker waits for an empty held queue; a parked hit then takes the next free place ahead
++  // of the head, because the table shrinks while the queue is full.
++  logic head_open;
++
++  assign head_open = held_space || held_freed;
++
+   // candidate for the next even cycle
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       candidate_valid <= 1'b0;
+       skip <= 1'b0;
+     end else begin
+-      candidate_valid <= !even && (pick_found || head_valid);
++      candidate_valid <= !even && (pick_found || (head_valid && head_open));
+       skip <= !even && skip_next;
+     end
+   end
 --- a/rtl/pac_slice.sv
 +++ b/rtl/pac_slice.sv
 @@ -236,7 +236,9 @@
@@ -87,3 +120,11 @@
      .head_slot       (head_line[SLOT_WIDTH-1:0]),
      .same_slot       (same_slot),
      .full            (table_full),
+@@ -354,6 +356,7 @@
+     .take_marker        (take_marker),
+     .out_space          (out_space),
+     .held_space         (held_space),
++    .held_freed         (rebuild_grant),
+     .held_busy          (held_busy),
+     .reserve_out        (reserve_out),
+     .reserve_held       (reserve_held),

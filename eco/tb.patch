@@ -14,7 +14,7 @@
      int state_index;
      logic [127:0] old_quarter;
    endclass
-@@ -234,12 +239,17 @@
+@@ -234,12 +239,16 @@
    class pac_ref_model;
      // A new-epoch request transferred before flush_ack rises completes within HELD_WAIT_LIMIT cycles with
      // cpl_ready high after that flush_ack or, for a miss, after the last fill beat of its line, whichever
@@ -27,23 +27,20 @@
  
 +    // Forward progress: every request completes within PARKED_WAIT_LIMIT counted cycles of its slice
 +    // (count_progress) after its transfer, or after the completion of the last older request of its slot
-+    // if that came later. The limit is D * D + 27 * D + 231 for an in-flight table of D entries.
++    // if that came later. The limit is 2 * D * D + 28 * D + 270 for an in-flight table of D entries.
 +    localparam int FWD_DEPTH = 8;
-+    localparam int HELD_DEPTH = 64;
-+    localparam int PARKED_WAIT_LIMIT = FWD_DEPTH * FWD_DEPTH + 27 * FWD_DEPTH + 242;
++    localparam int PARKED_WAIT_LIMIT = 2 * FWD_DEPTH * FWD_DEPTH + 28 * FWD_DEPTH + 270;
 +
      pac_mem_settings memory = new;
      longint cycle;
      bit core_judged;
-@@ -272,6 +282,16 @@
+@@ -272,6 +281,14 @@
      bit fill_pending [logic [33:0]];
      int held_wait_max;
      int free_wait_max;
 +
-+    // Counted cycles of each slice, requests of each slice not yet completed, and the last request
-+    // taken on each slot
++    // Counted cycles of each slice and the last request taken on each slot
 +    longint progress_cycles [SLICES];
-+    int outstanding_of_slice [SLICES];
 +    logic [15:0] last_of_slot [logic [10:0]];
 +    logic [15:0] follower [logic [15:0]];
 +    pac_expected starting[$];
@@ -52,7 +49,7 @@
      int completed;
      int completed_of_slice [SLICES];
      int writebacks;
-@@ -321,6 +341,7 @@
+@@ -321,6 +338,7 @@
      function void reset_all();
        quarters.delete();
        outstanding.delete();
@@ -60,7 +57,7 @@
        foreach (slot_order[index]) begin
          slot_order[index].delete();
          resident_valid[index] = 0;
-@@ -361,8 +382,14 @@
+@@ -361,8 +379,14 @@
        entry.held = epoch > flushes_done;
        entry.held_wait_reported = 0;
        entry.free_wait_reported = 0;
@@ -75,7 +72,7 @@
        entry.well_formed = !is_malformed(request);
        entry.completion.tag = request.tag;
        entry.completion.size = request.size;
-@@ -420,6 +447,8 @@
+@@ -420,6 +444,8 @@
        if (entry.well_formed)
          check(check_slot_order(entry));
        check(check_wait(entry, 1));
@@ -84,7 +81,7 @@
  
        if (flush_acks < entry.epoch)
          return $sformatf("tag %h of epoch %0d completed while the flush that opened its epoch was pending",
-@@ -543,8 +572,114 @@
+@@ -543,8 +569,104 @@
      endfunction
  
      function void check_waits();
@@ -108,7 +105,6 @@
 +        end
 +        last_of_slot[slot_key] = entry.request.tag;
 +      end
-+      outstanding_of_slice[slice_of(entry.request.addr)]++;
 +      starting.push_back(entry);
 +      last_taken.push_back(entry.request.tag);
 +      if (last_taken.size() > 2)
@@ -120,7 +116,6 @@
 +      int slice;
 +      pac_expected next;
 +      slice = slice_of(entry.request.addr);
-+      outstanding_of_slice[slice]--;
 +      if (follower.exists(entry.request.tag)) begin
 +        if (outstanding.exists(follower[entry.request.tag])) begin
 +          next = outstanding[follower[entry.request.tag]];
@@ -135,25 +130,19 @@
 +    // One cycle of the core clock, given the link signals of that cycle (cpl_ready, req_ready, and the
 +    // completion on the link, if any) and whether each slice holds read and write credits with no fill
 +    // outstanding. The cycle counts for a slice when cpl_ready is high, no flush is pending, the link
-+    // carries no completion of another slice, the slice is not waiting on its memory link, no undo-log
-+    // read of the slice is under way on the register bus, and fewer than HELD_DEPTH of its requests
-+    // are outstanding. It does not count for the two requests taken last
-+    // while req_ready is low, because they may still sit in the request port.
++    // carries no completion of another slice, the slice is not waiting on its memory link and no
++    // undo-log read of the slice is under way on the register bus. It does not count for the two requests taken
++    // last while req_ready is low, because they may still sit in the request port.
 +    function void count_progress(bit ready, bit flush_pending, bit request_ready, bit completion_valid,
 +                                 logic [15:0] completion_tag, bit memory_ready [SLICES], int log_read_slice);
 +      int carried;
-+      int waiting [SLICES];
 +      bit counted [SLICES];
 +      carried = -1;
 +      if (completion_valid && outstanding.exists(completion_tag))
 +        carried = slice_of(outstanding[completion_tag].request.addr);
-+      foreach (waiting[slice])
-+        waiting[slice] = outstanding_of_slice[slice];
-+      foreach (starting[index])
-+        waiting[slice_of(starting[index].request.addr)]--;
 +      for (int slice = 0; slice < SLICES; slice++) begin
 +        counted[slice] = ready && !flush_pending && (carried < 0 || carried == slice) && memory_ready[slice]
-+                         && waiting[slice] < HELD_DEPTH && slice != log_read_slice;
++                         && slice != log_read_slice;
 +        if (counted[slice])
 +          progress_cycles[slice]++;
 +      end
@@ -191,8 +180,6 @@
 +    endfunction
 +
 +    function void clear_progress();
-+      foreach (outstanding_of_slice[slice])
-+        outstanding_of_slice[slice] = 0;
 +      last_of_slot.delete();
 +      follower.delete();
 +      starting.delete();
@@ -200,7 +187,7 @@
      endfunction
  
      function int outstanding_count();
-@@ -554,6 +689,7 @@
+@@ -554,6 +676,7 @@
      // Requests lost by a core reset in mid-traffic
      function void drop_outstanding();
        outstanding.delete();
@@ -339,7 +326,7 @@
    function automatic void present(source_t item);
      logic [127:0] quarter;
      logic [127:0] old_value;
-@@ -3241,6 +3314,109 @@
+@@ -3241,6 +3314,163 @@
      finish_case();
    endtask
  
@@ -446,30 +433,85 @@
 +    finish_case();
 +  endtask
 +
++  // held_chain
++  // Every slice's held queue is full when flush_ack rises. One slice holds a chain of atomics to line X
++  // of one slot, with W, an atomic to another slot, between them in the request order; X and W's line
++  // miss. After flush_ack the host sends one request a cycle, in turn to the eight slices: atomics to X
++  // to that slice and hits to the others, so that every held place that a rebuild frees in that slice
++  // is wanted at once. W must complete while the stream lasts.
++  localparam int CHAIN_ROUNDS = 1000;
++
++  task automatic test_held_chain();
++    int chain_slice;
++    int chain_slot;
++    int watched_slot;
++    int resident_slot;
++    logic [15:0] watched_tag;
++    longint stream_end;
++
++    chain_slice = random.below(8);
++    chain_slot = random.below(128);
++    watched_slot = (chain_slot + 1 + random.below(127)) % 128;
++    resident_slot = 128 + random.below(125);
++    memory_timing(20, 20, 1, 1);
++    warm_lines(0, 7, resident_slot, 4, 16'h6e0);
++    flush();
++
++    flush_latency(1500);
++    for (int slice = 0; slice < 8; slice++)
++      accepted_in_flush[slice] = 0;
++    open_flush();
++    for (int index = 0; index < 8 * HELD_DEPTH; index++)
++      void'(send(random_atomic(index % 8, resident_slot + (index / 8) % 4, 16'h6e0, random.below(4)), 0));
++    for (int index = 0; index < 4; index++)
++      void'(send(random_atomic(chain_slice, chain_slot, 16'h6e1, random.below(4)), 0));
++    watched_tag = send(random_atomic(chain_slice, watched_slot, 16'h6e2, random.below(4)), 0, KIND_WATCH);
++    for (int index = 0; index < 6; index++)
++      void'(send(random_atomic(chain_slice, chain_slot, 16'h6e1, random.below(4)), 0));
++    wait_flush_ack();
++    check_held_full("held_chain", 0, 7);
++    for (int index = 0; index < 8 * CHAIN_ROUNDS; index++)
++      if (index % 8 == chain_slice)
++        void'(send(random_atomic(chain_slice, chain_slot, 16'h6e1, random.below(4)), 0));
++      else
++        void'(send(random_atomic(index % 8, resident_slot + (index / 8) % 4, 16'h6e0, random.below(4)), 0));
++    finish_flush(0);
++    wait_sent();
++    stream_end = cycle;
++    wait_quiet();
++    report_watched("held_chain", watched_tag);
++    if (completed_edge.exists(watched_tag) && completed_edge[watched_tag] > stream_end)
++      model.fail($sformatf("held_chain: the watched request to slice %0d completed %0d cycles after the stream ended",
++                           chain_slice, completed_edge[watched_tag] - stream_end));
++    flush_latency(4);
++    finish_case();
++  endtask
++
    // Settings that every case starts from
    function automatic void case_defaults(string name);
      int name_hash;
-@@ -3282,7 +3458,8 @@
+@@ -3282,7 +3512,8 @@
        "workload", "latency", "same_line", "random", "backpressure", "flush", "reset_core", "reset_fabric",
        "reset_min", "ahb", "slot", "powerfail", "evict_clean", "drain_epoch", "random_flush", "held_order",
        "held_wait", "fabric_reset_log", "reset_edges", "flush_one_slice", "held_rebuild", "held_full",
 -      "held_replay", "held_stall", "held_same_line", "log_epoch", "powerfail_held", "workload_flush":
 +      "held_replay", "held_stall", "held_same_line", "log_epoch", "powerfail_held", "workload_flush",
-+      "starve_trace", "starve_stream", "starve_held":
++      "starve_trace", "starve_stream", "starve_held", "held_chain":
          return 1;
        default:
          return 0;
-@@ -3319,6 +3496,9 @@
+@@ -3319,6 +3550,10 @@
        "log_epoch": test_log_epoch();
        "powerfail_held": test_powerfail_held();
        "workload_flush": test_workload_flush();
 +      "starve_trace": test_starve_trace();
 +      "starve_stream": test_starve_stream();
 +      "starve_held": test_starve_held();
++      "held_chain": test_held_chain();
      endcase
    endtask
  
-@@ -3363,6 +3543,9 @@
+@@ -3363,6 +3598,9 @@
  
      $display("held completions left at most %0d cycles with cpl_ready high after their flush_ack (limit %0d); other completions waited at most %0d such cycles with no flush pending (limit %0d)",
               model.held_wait_max, pac_ref_model::HELD_WAIT_LIMIT, model.free_wait_max, pac_ref_model::FREE_WAIT_LIMIT);

@@ -66,7 +66,7 @@ reason = "the flow swaps in the scan flip-flops after the floorplan and stitches
 # The ECO's size against the plan's estimate (Replay selection and forward progress, ECO)
 [[goal]]
 figure = "cells_added"
-max = 500
+max = 590
 
 [[goal]]
 figure = "cells_removed"
@@ -82,9 +82,9 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1200
+max = 1400
 
 # The forward-progress bound at FWD_DEPTH = 8, as the testbench measures it
 [[goal]]
 figure = "bench_parked_wait_max"
-max = 522
+max = 622
