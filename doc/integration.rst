@@ -35,8 +35,8 @@ Release 1.2 is a functional ECO on release 1.1's routed slice. The top is not la
   in ``runs/r19_handoff_SHA256SUMS.txt``.
 * Held-wait figure. The wait of a new-epoch request after ``flush_ack`` is stated again as 810
   counted cycles at ``FWD_DEPTH`` = 8 (interface specification, section Flush handshake), counting
-  only cycles in which the slice has no fill outstanding. Release 1.1 stated 700 cycles, which a
-  slow controller can exceed.
+  only cycles in which the slice has no fill outstanding and the request is not waiting at the port.
+  Release 1.1 stated 700 cycles, which a slow controller can exceed.
 * A known limit of both releases: a host that keeps 64 or more requests to one slice outstanding
   after a flush's release, with a chain of atomics to one line, can hold a parked hit back without
   limit (document Design Review, row P1). The forward-progress bound does not count those cycles.
@@ -59,9 +59,9 @@ Changes from release 1.0
   completion could wait for a further flush. A host that relies on per-address completion order
   across back-to-back flushes must not use release 1.0.
 * Flush pacing. A slice takes a new flush marker only after the previous flush's held completions
-  have left it, so a flush that starts while they are still leaving can hold ``req_ready`` low for
-  up to about 700 cycles with ``cpl_ready`` high. Release 1.1 stated that every new-epoch request
-  completes within 700 cycles after ``flush_ack`` (after its fill for a miss), counting cycles with
+  have left it, so a flush that starts while they are still leaving can hold ``req_ready`` low
+  (interface specification, section Flush handshake, gives how long). Release 1.1 stated that every
+  new-epoch request completes within 700 cycles after ``flush_ack`` (after its fill for a miss), counting cycles with
   ``cpl_ready`` high; release 1.2 states 810 counted cycles (above).
   The power-fail hold-up figure grows for short fill latencies (specification, section Power-fail
   hold-up).
@@ -209,8 +209,9 @@ The same run measured 36.9 ps of clock skew, and 20.9 ps of skew among the port 
 Resets
 ------
 
-Both resets are active low, and both clocks must run while either is asserted. The interface
-specification, section Resets, gives the full behaviour.
+Both resets are active low, and both clocks must run while either is asserted. ``hclk`` may stop
+while no access is in progress and neither reset is asserted. The interface specification, section
+Resets, gives the full behaviour.
 
 ===========  ====================  ===========  =====================================================
 Reset        Minimum length        At full      Assertion and release

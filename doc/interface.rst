@@ -99,7 +99,7 @@ the interleave makes them, are never held up by the spine. Toward any one slice 
 most two requests (or flush markers) in three consecutive cycles, since its copy of the slice's
 ready comes a cycle late and the request then takes a further cycle to reach the slice (release 1.0
 passed one every cycle). A stream of requests to a single slice is bounded by the slice's own issue
-rate of one every two cycles in any case.
+rate of one every two cycles in any case. ``req_valid`` may fall before its request is transferred.
 
 With *S* the operand size in bits, the atomic works on the following part of the quarter: word
 *w* = ``addr[3:2]`` (bits [32w+31:32w]) for 32 bits, half *h* = ``addr[3]`` (bits [64h+63:64h]) for
@@ -144,6 +144,8 @@ transferred on the request link. The slot is given by address bits 16 to 9 withi
 across slots is free, and during a flush an old-epoch completion passes held completions of other
 slots. The block does not interpret tags. A tag that is reused gets one completion per request.
 
+``cpl_valid`` and ``cpl_data`` stay unchanged until the completion is transferred.
+
 The latency of a request is counted in ``clk`` edges, from the edge at which it is transferred on the
 request link to the first edge at which ``cpl_valid`` is high with its completion. An isolated hit, with
 ``cpl_ready`` high, has a latency of 10 or 11 cycles, depending on the issue phase, and never more
@@ -156,8 +158,9 @@ Flush handshake
 raises ``flush_ack``, the host lowers ``flush_req`` and the block lowers ``flush_ack``. The host must
 not raise ``flush_req`` again until ``flush_ack`` is low, so only one flush is pending at a time.
 
-The epoch advances at the first edge at which the block samples ``flush_req`` high with no flush
-pending. A request transferred at that edge or earlier belongs to the old epoch, and one transferred
+The epoch advances at the first edge at which the block samples ``flush_req`` high while
+``flush_ack`` is low and no flush is pending. A request transferred at that edge or earlier belongs
+to the old epoch, and one transferred
 later belongs to the new epoch. The epoch number counts these advances from the core reset, modulo 256.
 A flush is pending in every cycle that starts at or after the edge at which the epoch advances and ends
 before the first edge at which ``flush_ack`` is high. The cycle in which ``flush_ack`` is first high is
@@ -178,13 +181,15 @@ before or after ``flush_ack`` rises is free. A flush needs the completion link t
 A new-epoch request transferred before ``flush_ack`` rises completes within 810 cycles after
 ``flush_ack`` rises or, for a miss, after the last fill beat of its line, whichever is later (at
 ``FWD_DEPTH`` = 8). Only cycles in which ``cpl_ready`` is high and the memory link of the request's
-slice meets the condition of section Forward progress (no fill outstanding, credits held) count. The
+slice meets the condition of section Forward progress (no fill outstanding, credits held), and the
+request is not waiting at the port (section Forward progress), count. The
 bound does not hold while the host keeps 64 or more requests to the slice outstanding after the
 release, because a full held queue can then hold a parked hit back without limit (specification,
 section Replay selection and forward progress). No completion waits for a flush that was not
 requested. A new flush may start while the previous flush's held completions are still
 leaving. Its new-epoch requests then wait until those have left, so ``req_ready`` can fall for up to
-about 700 cycles.
+about 700 cycles, and longer by the time the new flush stays pending after its slice's 64 held places
+are taken.
 
 The block passes each slice its flush marker through the slice's column register and reads each
 slice's ``drained`` through one as well, so a flush takes two ``clk`` cycles longer in the block than
@@ -289,7 +294,9 @@ AHB-Lite registers
 The slave follows AHB-Lite with these limits. A transfer starts when ``ahb_hsel``, ``ahb_hready`` and
 ``ahb_htrans[1]`` are high. SEQ is handled like NONSEQ, and IDLE and BUSY get a zero-wait OKAY. Every
 register is a 32-bit word at ``ahb_haddr[7:2]``. Each access crosses into the core domain and back, so
-its number of wait states is not fixed.
+its number of wait states is not fixed. A read returns the register's value at one ``clk`` edge
+between the ``hclk`` edge that samples its address phase and the end of its data phase. ``hclk`` may
+stop while no access is in progress and neither reset is asserted.
 
 The response is a two-cycle ERROR, with no effect, for any of these:
 
@@ -426,8 +433,9 @@ Where requests meet
    * - A miss amid hits to another line of its slot
      - The hits that arrive after the miss wait behind it. The miss completes within *L* + 32 cycles of
        its request's transfer, where *L* is the controller's fill latency (from ``mem_rd_valid`` to the
-       first fill beat), when no older atomic of its slot waits, credits are available and
-       ``cpl_ready`` is high.
+       second fill beat), when no older atomic of its slot waits, credits are available, ``cpl_ready``
+       is high and its request is not waiting at the port (section Forward progress), whose cycles do
+       not count.
    * - Misses to different slots of one slice
      - The slice has one fill engine, and parked misses take it in turns (specification, section Replay
        selection and forward progress). Their order is free, and each completes within the bound of
@@ -510,15 +518,16 @@ ignored, since the state that would count them is cleared. The directory and the
 the write buffer's content, and atomics in flight, held completions and the registers are lost.
 The DRAM controllers are reset with the core.
 
-The fabric side keeps running. An access whose address phase is sampled once the fabric side has seen
-the core reset ends with ERROR and has no effect. An access that is in progress when ``rst_n`` falls
+The fabric side keeps running. An access whose address phase is sampled after ``rst_n`` falls ends
+with ERROR and has no effect. An access that is in progress when ``rst_n`` falls
 ends with OKAY or ERROR, and a write may or may not take effect before the reset clears it.
 
 After ``rst_n`` rises:
 
 * ``req_ready`` rises within 8 ``clk`` cycles. A request offered in the first cycle is transferred once
   ``req_ready`` rises, and none is lost.
-* a ``flush_req`` that is high in the first cycle starts a flush as soon as the core leaves reset.
+* The block first samples ``flush_req`` at the edge at which ``req_ready`` rises, so a ``flush_req``
+  that is high then advances the epoch before any request is taken.
 * AHB-Lite accesses end with ERROR until the fabric side sees the core out of reset. The core side
   reports that three ``clk`` cycles after ``rst_n`` rises (the synchronizer's two stages and one
   register), and the fabric side sees it through a two-flop synchronizer on ``hclk``, about three
