@@ -399,7 +399,7 @@ specifications alone, working cycle by cycle through a miss stream to other slot
 waits, every entry parked on one slot, a full held queue that makes hits ineligible, a flush marker
 and a drain while entries wait, a power-fail sequence with parked entries, and each reset alone in
 mid-replay. The review recomputed every term of the bound and found them right as written. Rows P1
-to P13 are its findings. P1 and P2 are not fixed by release 1.2, and P2's case has not been run.
+to P13 are its findings. P2 is not fixed by release 1.2, and its case has not been run.
 The cases that the review found sound (the miss stream, a parked hit while the engine is busy,
 every entry on one slot, the marker and the drain, power failure, core reset, fabric reset and both
 resets together) are the runs of the last column.
@@ -419,11 +419,13 @@ resets together) are the runs of the last column.
        chain entry wins, and in each odd cycle without one the ingress head parks the next follower
        at the lowest free entry. W never replays, with no flush pending and ``cpl_ready`` high.
      - high
-     - Not fixed. Release 1.1 behaves the same. The bound does not count cycles with 64 or more
-       requests of the slice outstanding, which this case needs. The fix (the ingress head takes no
-       current-epoch request while the held queue has no free place) changes the ingress head's
-       parking, whose cone reaches the table's and ingress queue's registers, beyond this ECO.
-     - not run; ``starve_held`` runs the freed place of a same-cycle rebuild
+     - The ingress head is a candidate only while the held queue has a free place (a place that a
+       rebuild frees in the same odd cycle counts), so the table only shrinks while the queue is
+       full. The bound counts cycles however many requests are outstanding and gains a term for
+       waits for a held place: 2\ *D*\ :sup:`2` + 28\ *D* + 270, 622 at ``FWD_DEPTH`` = 8. Release
+       1.1 behaves as the case says.
+     - ``held_chain`` (this case at the top's ports, with the stream going on after ``flush_ack``),
+       ``starve_held``, with the bound checked in every run
    * - P2
      - The held-wait figure (656 cycles, checked at 700) counted fill jobs at no cycles. With a fill
        latency of 150 cycles, a hit behind eight parked misses and six queued ones completes about
@@ -444,7 +446,7 @@ resets together) are the runs of the last column.
        the ingress head's miss takes the engine. With controllers that acknowledge at once, about
        five cycles of that job fall after ``flush_ack`` and count.
      - medium
-     - The bound gains a term of 11 cycles: *D*\ :sup:`2` + 27\ *D* + 242, 522 at ``FWD_DEPTH`` = 8.
+     - The bound gains a term of 11 cycles for the drain-end job.
      - ``flush``, ``drain_epoch``, ``random_flush``, with the bound checked
    * - P5
      - A well-formed miss A, a malformed M and a well-formed R to one slot. M completes early, and R's

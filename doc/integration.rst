@@ -18,12 +18,14 @@ Changes from release 1.1
 
 Release 1.2 is a functional ECO on release 1.1's routed slice. The top is not laid out again.
 
-* Forward progress. Every request now completes within a stated number of counted cycles, 522 at
-  ``FWD_DEPTH`` = 8, whatever the traffic to other slots (interface specification, section Forward
-  progress, which says which cycles count and from when). Release 1.1 has no such bound: under a
-  stream of misses to other slots of one slice a parked miss could wait without limit, and a
-  requester could see a completion timeout. The in-flight table's replay choice now takes turns
-  among its entries.
+* Forward progress. Every request now completes within a stated number of counted cycles, 622 at
+  ``FWD_DEPTH`` = 8, whatever the traffic to other slots and however many requests are outstanding
+  (interface specification, section Forward progress, which says which cycles count and from when).
+  Release 1.1 has no such bound: under a stream of misses to other slots of one slice a parked miss
+  could wait without limit, and so could a parked hit while a chain of atomics to one line kept the
+  held queue full, and a requester could see a completion timeout. The in-flight table's replay
+  choice now takes turns among its entries, and while the held queue is full the slice takes no
+  request from its ingress queue.
 * Views that change. The slice's GDS, routed netlist, Liberty views and parasitics are new, and so
   are the top's GDS (the slices merged again) and its Liberty views, which carry the slices' new
   timing. The slice's LEF and the top's LEF and netlist keep release 1.1's checksums, as do the
@@ -37,9 +39,6 @@ Release 1.2 is a functional ECO on release 1.1's routed slice. The top is not la
   counted cycles at ``FWD_DEPTH`` = 8 (interface specification, section Flush handshake), counting
   only cycles in which the slice has no fill outstanding and the request is not waiting at the port.
   Release 1.1 stated 700 cycles, which a slow controller can exceed.
-* A known limit of both releases: a host that keeps 64 or more requests to one slice outstanding
-  after a flush's release, with a chain of atomics to one line, can hold a parked hit back without
-  limit (document Design Review, row P1). The forward-progress bound does not count those cycles.
 
 Changes from release 1.0
 ========================

@@ -182,11 +182,9 @@ A new-epoch request transferred before ``flush_ack`` rises completes within 810 
 ``flush_ack`` rises or, for a miss, after the last fill beat of its line, whichever is later (at
 ``FWD_DEPTH`` = 8). Only cycles in which ``cpl_ready`` is high and the memory link of the request's
 slice meets the condition of section Forward progress (no fill outstanding, credits held), and the
-request is not waiting at the port (section Forward progress), count. The
-bound does not hold while the host keeps 64 or more requests to the slice outstanding after the
-release, because a full held queue can then hold a parked hit back without limit (specification,
-section Replay selection and forward progress). No completion waits for a flush that was not
-requested. A new flush may start while the previous flush's held completions are still
+request is not waiting at the port (section Forward progress), count. Cycles count however many
+requests to the slice are outstanding, its held queue full included. No completion waits for a flush
+that was not requested. A new flush may start while the previous flush's held completions are still
 leaving. Its new-epoch requests then wait until those have left, so ``req_ready`` can fall for up to
 about 700 cycles, and longer by the time the new flush stays pending after its slice's 64 held places
 are taken.
@@ -245,8 +243,8 @@ Forward progress
 ================
 
 Every request transferred after the last core reset completes within a bound that depends only on
-``FWD_DEPTH`` (*D*), whatever the traffic to other slots and other slices: *D*\ :sup:`2` + 27\ *D* + 242
-counted cycles, which is 522 at *D* = 8 and 2,130 at *D* = 32. The count of a well-formed request starts
+``FWD_DEPTH`` (*D*), whatever the traffic to other slots and other slices: 2\ *D*\ :sup:`2` + 28\ *D* + 270
+counted cycles, which is 622 at *D* = 8 and 3,214 at *D* = 32. The count of a well-formed request starts
 after the edge at which it is transferred on the request link or, if that is later, after the edge at
 which the last completion among the older well-formed requests to its slot of the same slice is
 transferred. A malformed request counts from its own transfer. The count ends with the edge at which the
@@ -261,32 +259,32 @@ following hold:
 * No undo-log read of slice *i* is in progress, that is, no AHB-Lite access to a LOG_WORD register with
   slice *i* selected in LOG_SEL, from the ``hclk`` edge that samples its address phase to the ``hclk``
   edge that ends its data phase.
-* Fewer than 64 requests to slice *i* are outstanding (transferred and not yet completed).
 * The request is not waiting at the port. With ``req_ready`` low, the two requests transferred last are
   still in the block's request registers, where a request to another slice can hold them, so those
   cycles do not count for them.
 
 The count leaves out what the slice does not control: the controller's response time, the share of the
 completion link that other slices take, a request port held up by another slice and the undo-log
-register reads, which take the log's read port ahead of the rebuild of held completions. It also leaves
-out cycles in which the slice's held queue could be full (64 outstanding requests), because a held queue
-kept full by later traffic can hold a parked hit back without limit. How long a request waits while a
-flush is pending depends on the drain and on the controllers' flush, and the block does not bound it.
+register reads, which take the log's read port ahead of the rebuild of held completions. Cycles count
+however many requests to the slice are outstanding, its held queue full included. How long a request
+waits while a flush is pending depends on the drain and on the controllers' flush, and the block does not
+bound it.
 After ``flush_ack``, a new-epoch request transferred before it also has the bound of section Flush
 handshake.
 
-``rst_n`` ends every outstanding fill and clears the outstanding count and the credit balances that the
-count uses. Requests in flight at a core reset are lost (section Core reset alone) and have no bound.
+``rst_n`` ends every outstanding fill and clears the credit balances that the count uses. Requests in
+flight at a core reset are lost (section Core reset alone) and have no bound.
 
-``cpl_data`` carries no slice number, and a tag may be reused, so the second condition and the
-outstanding count can be measured at the ports only while tags are unique among outstanding requests.
-Otherwise the testbench attributes each completion to a slice by its reference model.
+``cpl_data`` carries no slice number, and a tag may be reused, so the second condition can be measured
+at the ports only while tags are unique among outstanding requests. Otherwise the testbench attributes each completion to a slice by its reference model.
 
 The bound is derived in the specification (section Replay selection and forward progress) and is checked
 in every run of the testbench.
 
 Release 1.1 has no such bound. Its in-flight table gave the fill engine to the lowest eligible entry, so
-a parked miss could be passed over by the misses of other slots for as long as they kept arriving.
+a parked miss could be passed over by the misses of other slots for as long as they kept arriving, and
+its ingress head parked requests while the held queue was full, so a chain of atomics to one line could
+keep a parked hit from a held place.
 
 AHB-Lite registers
 ==================
@@ -469,10 +467,10 @@ Where requests meet
        ingress head, and ``req_ready`` falls when the top can no longer pass requests on. The request
        link is in order, so requests to other slices wait too. Requests of the epoch that the
        pending flush closes are never blocked. Between a release and the next flush, requests also
-       wait for a held place while the last flush's held completions are still being rebuilt. Only a
-       request that would issue waits there. One that must park (a miss, or an atomic behind a parked
-       one of its slot) still takes a free entry of the in-flight table, so a host that keeps the
-       held queue full can hold a parked hit back without limit (section Forward progress).
+       wait for a held place while the last flush's held completions are still being rebuilt. A
+       request that would park (a miss, or an atomic behind a parked one of its slot) waits there
+       too, so the in-flight table does not grow while the queue is full, and its parked hits take
+       the places that rebuilds free within the bound of section Forward progress.
    * - Flush while the last flush's held completions are still leaving
      - The slice takes the new marker only once all of them have been rebuilt into its output queue,
        so none of them is passed by a later completion of its slot. Requests behind the marker wait
