@@ -422,8 +422,9 @@ resets together) are the runs of the last column.
      - The ingress head is a candidate only while the held queue has a free place (a place that a
        rebuild frees in the same odd cycle counts), so the table only shrinks while the queue is
        full. The bound counts cycles however many requests are outstanding and gains a term for
-       waits for a held place: 2\ *D*\ :sup:`2` + 28\ *D* + 270, 622 at ``FWD_DEPTH`` = 8. Release
-       1.1 behaves as the case says.
+       waits for a held place: 2\ *D*\ :sup:`2` + 28\ *D* + 270, 622 at ``FWD_DEPTH`` = 8. The case
+       starves W on release 1.2 before this fix; ``held_chain`` passes on release 1.1's RTL, and
+       whether release 1.1 can starve a parked hit this way has not been settled.
      - ``held_chain`` (this case at the top's ports, with the stream going on after ``flush_ack``),
        ``starve_held``, with the bound checked in every run
    * - P2

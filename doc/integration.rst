@@ -22,8 +22,7 @@ Release 1.2 is a functional ECO on release 1.1's routed slice. The top is not la
   ``FWD_DEPTH`` = 8, whatever the traffic to other slots and however many requests are outstanding
   (interface specification, section Forward progress, which says which cycles count and from when).
   Release 1.1 has no such bound: under a stream of misses to other slots of one slice a parked miss
-  could wait without limit, and so could a parked hit while a chain of atomics to one line kept the
-  held queue full, and a requester could see a completion timeout. The in-flight table's replay
+  could wait without limit, and a requester could see a completion timeout. The in-flight table's replay
   choice now takes turns among its entries, and while the held queue is full the slice takes no
   request from its ingress queue.
 * Views that change. The slice's GDS, routed netlist, Liberty views and parasitics are new, and so

@@ -282,9 +282,7 @@ The bound is derived in the specification (section Replay selection and forward 
 in every run of the testbench.
 
 Release 1.1 has no such bound. Its in-flight table gave the fill engine to the lowest eligible entry, so
-a parked miss could be passed over by the misses of other slots for as long as they kept arriving, and
-its ingress head parked requests while the held queue was full, so a chain of atomics to one line could
-keep a parked hit from a held place.
+a parked miss could be passed over by the misses of other slots for as long as they kept arriving.
 
 AHB-Lite registers
 ==================
