@@ -69,7 +69,8 @@ itself. A miss at the ingress head that finds its slot without parked entries an
 at once and leaves ``turn`` alone. The constant ``RELEASED_REPLAY`` selects the released choice instead (the lowest
 eligible entry).
 
-Each issue slot has one candidate, as in the RTL: a parked replay that may go, else the ingress head. At issue an
+Each issue slot has one candidate, as in the RTL: a parked replay that may go, else the ingress head, which the new
+rule looks at only while the held queue has a free place. At issue an
 atomic reserves a place for its completion by the rule of the specification. It takes the held queue when its epoch
 is the current one and a flush is pending or the held queue is busy (an entry, a reservation or a rebuild), and the
 output queue otherwise. The completion enters that queue in the write cycle. The held head is loaded in even cycles
@@ -205,26 +206,27 @@ entry at or above it is C, which takes the engine ahead of D.
 Results
 -------
 
-The runs below are those of 25 December 2026 on the project machine, with the release 1.2 model, by ``make model``
-(four threads), ``make model-released`` and ``make model-starvation`` (one thread each). Other jobs kept the
-machine's load between 5 and 10 during the runs. ``make model`` took 517 s in all, compilation included. Earlier
-runs of the same sizes on that day under loads up to 30 took 99, 160 and 186 s for the first three pipeline sizes.
+The runs below were made on the project machine with the release 1.2 model, held-place condition included, by
+``make model model-starvation`` (two threads) and ``make model-released`` (one thread), while sign-off runs kept
+most of the machine's cores busy. The run times are the verifiers' own.
 
 ============================= ============ ============== ========= ===================================
 Model                         States       Rules fired    Run time  Result
 ============================= ============ ============== ========= ===================================
-flush_protocol                1,972,827    8,436,408      37 s      no error
-slice_pipeline                326,160      2,670,662      103 s     no error
-slice_pipeline_three_flushes  425,731      3,113,595      127 s     no error
-slice_pipeline_two_slots      393,006      2,640,317      140 s     no error
-slice_pipeline_six_requests   1,398,220    10,266,434     37 s      no error (no liveness pass)
-slice_pipeline_released       241,257      1,879,185      21 s      completion order check fails
-slice_pipeline_starvation     197,332      1,345,015      19 s      wait check fails
+flush_protocol                1,972,827    8,436,408      40 s      no error
+slice_pipeline                301,281      2,461,231      75 s      no error
+slice_pipeline_three_flushes  409,463      2,987,420      98 s      no error
+slice_pipeline_two_slots      393,006      2,640,317      137 s     no error
+slice_pipeline_six_requests   1,398,220    10,266,434     55 s      no error (no liveness pass)
+slice_pipeline_released       251,289      1,992,972      16 s      completion order check fails
+slice_pipeline_starvation     197,332      1,345,015      14 s      wait check fails
 ============================= ============ ============== ========= ===================================
 
 Release 1.1's model took 312,613 and 390,640 states for the first two pipeline sizes and 226,770 for the released
-issue rule. The counts differ because the model changed: the table keeps its entries in place, and a parked miss
-is given the engine in an issue slot.
+issue rule. The counts differ because the model changed: the table keeps its entries in place, a parked miss is
+given the engine in an issue slot, and the ingress head waits while the held queue is full. The two-slot sizes
+run without a flush, where the held queue stays empty, so the held-place condition leaves their counts as they
+were.
 
 The liveness pass takes most of each run. A two-slot run of 1.4 million states with the liveness pass took 634 s,
 which is why the six-request size leaves it out. To see that the checks can fail, the release 1.1 pipeline model

@@ -573,6 +573,7 @@ begin
   -- Issue slot, on even cycles, with one candidate: a parked replay that may go, else the ingress head. An
   -- entry may replay once every older entry of its slot has left. A hit of the open epoch may not go while the
   -- held queue is full, and a miss may take the engine only while the engine is idle and no drain waits for it.
+  -- The new rule looks at the ingress head only while the held queue has a free place.
   if phase = 0 then
     engine_free := engine = ENGINE_IDLE & !drain_wanted();
     for i: entry_index do
@@ -599,7 +600,7 @@ begin
           turn := (pick + 1) % TABLE_DEPTH;
         end;
       end;
-    elsif ingress_count > 0 then
+    elsif ingress_count > 0 & (RELEASED_REPLAY | held_space) then
       if ingress[0].kind = MARKER then
         -- The new rule takes a marker only when nothing is held, reserved or being rebuilt, so every held
         -- entry belongs to the open epoch and none can be passed by an older replay of its slot.
