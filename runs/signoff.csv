@@ -30,18 +30,18 @@ pac_slice_eco,bench_req_stall_cycles,0
 pac_slice_eco,bench_same_line_interval,2
 pac_slice_eco,bench_workload_end_ns,2720.3
 pac_slice_eco,bench_workload_start_ns,499.4
-pac_slice_eco,cell_area_um2,8532.65
+pac_slice_eco,cell_area_um2,8543.92
 pac_slice_eco,core_area_um2,29590.2
 pac_slice_eco,die_area_um2,30353.7
 pac_slice_eco,excepted_endpoints,0
 pac_slice_eco,exceptions,2
-pac_slice_eco,hold_slack_ns,0.003555
+pac_slice_eco,hold_slack_ns,0.003556
 pac_slice_eco,period_ns,1.111
-pac_slice_eco,power_mw,23.3251
-pac_slice_eco,setup_slack_ns,0.040461
-pac_slice_eco,synth_cells,34604
+pac_slice_eco,power_mw,23.3379
+pac_slice_eco,setup_slack_ns,0.040375
+pac_slice_eco,synth_cells,34540
 pac_slice_eco,timed_endpoints,63746
-pac_slice_eco,wire_length_um,463033
+pac_slice_eco,wire_length_um,464677
 pac_top,bench_flush1_req_stall_cycles,2
 pac_top,bench_flush2_req_stall_cycles,517
 pac_top,bench_flush_stall_cycles,0
@@ -83,8 +83,8 @@ pac_top_eco,exceptions,14
 pac_top_eco,hold_slack_ns,0.004717
 pac_top_eco,max_delays_ns,1.111
 pac_top_eco,period_ns,1.111
-pac_top_eco,power_mw,194.455
-pac_top_eco,setup_slack_ns,0.069632
+pac_top_eco,power_mw,7.85439
+pac_top_eco,setup_slack_ns,0.069812
 pac_top_eco,synth_cells,11854
 pac_top_eco,timed_endpoints,32521
 pac_top_eco,top_own_power_mw,7.85369
