@@ -66,6 +66,10 @@ Run  Level  Threads       Stage reached                WNS (ps)  TNS (ps)  Hold 
 19c  slice  8             ECO to GDS                   +24.4     0         +6.3 (FF)   not read   0 (router)  42,993 cells, 55.30%
 19r  slice  8             release run (--release)      +40.5     0         +3.6 (FF)   not read   0 (deck)    42,993 cells, 55.30%, PASS
 19t  top    8             full sign-off (--record)     +69.6     0         +4.7 (FF)   0          0 (deck)    21,960 cells, PASS
+20a  slice  8             ECO at global route (gate)   -49.7     -186.3    +7.9 (FF)   not read   not run     513 cells copied in, 142 removed
+20b  slice  8             ECO, repaired at GR          +26.5     0         +7.9 (FF)   not read   not run     8 ECO cells resized
+20c  slice  8             ECO to GDS                   +16.6     0         +6.2 (FF)   not read   0 (router)  43,078 cells, 55.34%
+20r  slice  8             release run (--release)      +40.4     0         +3.6 (FF)   not read   0 (deck)    43,078 cells, 55.34%, PASS
 ===  =====  ============  ===========================  ========  ========  ==========  =========  ==========  =============================
 
 Each decision is recorded beside this table (``rNN_*.rst``).

@@ -83,9 +83,9 @@ pac_top_eco,exceptions,14
 pac_top_eco,hold_slack_ns,0.004717
 pac_top_eco,max_delays_ns,1.111
 pac_top_eco,period_ns,1.111
-pac_top_eco,power_mw,7.85439
+pac_top_eco,power_mw,194.557
 pac_top_eco,setup_slack_ns,0.069812
 pac_top_eco,synth_cells,11854
 pac_top_eco,timed_endpoints,32521
-pac_top_eco,top_own_power_mw,7.85369
+pac_top_eco,top_own_power_mw,7.85439
 pac_top_eco,wire_length_um,577475

@@ -1,8 +1,8 @@
 Sign-off excerpts
 =================
 
-Short excerpts of the reports of run 19, the release runs of release 1.2, and of run 18r, the
-release runs of release 1.1, copied from their logs. Run 18r was made on one clean checkout of
+Short excerpts of the reports of run 20, the release runs of release 1.2, of run 19, the runs of
+its first ECO, and of run 18r, the release runs of release 1.1, copied from their logs. Run 18r was made on one clean checkout of
 commit a175eef with ``build/`` a link to an empty folder under
 ``/var/cache``, ``make views-pac_slice FLOW_CORES=8`` (the slice from synthesis to GDS and its
 views), ``make signoff-pac_slice FLOW_CORES=8 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--release`` (the slice's
@@ -11,8 +11,68 @@ sign-off), ``make views-pac_top FLOW_CORES=8`` beside it (the top to GDS and its
 views and the own checks). Most notes of the checks are left out. Run 17's excerpts (release 1.1's
 first build, before the slice fix) and run 15b's (release 1.0) follow.
 
-Release 1.2 (run 19)
+Release 1.2 (run 20)
 ====================
+
+Run 20's runs were made on one clean checkout with ``build/`` a link to an empty folder under
+``/var/cache``: on commit d283e11 ``make views-pac_slice views-pac_top FLOW_CORES=8`` (release
+1.1's levels to GDS, whose sources no later commit changes), then on commit df45119 ``make eco-pac_slice views-eco-pac_slice eco-pac_top views-eco-pac_top
+eco-scan-netlists eco-frozen FLOW_CORES=8`` (the ECO with the held-place gate, the views and the
+frozen table, which came out unchanged), ``make record-eco`` on commit 40bf8cd, then on commit
+4a924b0, which adds the record, ``make signoff-eco-pac_slice SIGNOFF_FLAGS=--release
+SIGNOFF_CORES=14``.
+
+Slice after the ECO, run 20r (``signoff run -j 14 --release signoff/pac_slice_eco.toml``, 28 minutes)
+------------------------------------------------------------------------------------------------------
+
+::
+
+    signoff 1.6d: pac_slice_eco (block, asap7); logs in /var/cache/pac-s10/signoff/pac_slice_eco
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 32 s
+    PASS  size         2 of 2 items passed, 39 s
+    PASS  grid         7 of 7 items passed, 47 s
+    PASS  structure    6 of 6 items passed, 49 s
+    PASS  crossings    2 of 2 items passed, 110 s
+    PASS  design       14 of 14 items passed, 124 s
+    PASS  parasitics   3 of 3 items passed, 136 s
+    PASS  electrical   13 of 13 items passed, 138 s
+    PASS  corners      11 of 11 items passed, 148 s
+    PASS  slack        36 of 36 items passed, 149 s
+    PASS  frozen       7 of 7 items passed, 161 s
+    PASS  macros       11 of 11 items passed, 181 s
+    PASS  equiv        6 of 6 items passed, 182 s
+    PASS  lvs          7 of 7 items passed, 233 s
+    PASS  rtl          6 of 6 items passed, 606 s
+    PASS  exceptions   3 of 3 items passed, 701 s
+    PASS  clocks       10 of 10 items passed, 702 s
+    PASS  constrained  19 of 19 items passed, 702 s
+    PASS  sdc          20 of 20 items passed, 702 s
+    PASS  bench        15 of 15 items passed, 1165 s
+    PASS  routing      6 of 6 items passed, 1272 s
+    PASS  coverage     4 of 4 items passed, 1273 s
+    PASS  drc          3 of 3 items passed, 1358 s
+    PASS  gatesim      24 of 24 items passed, 1426 s
+    PASS  mutants      2 of 2 items passed, 1519 s
+    PASS  power        3 of 3 items passed, 1582 s
+    PASS  ir           2 of 2 items passed, 1674 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS pac_slice_eco: 31 passed; not applicable: antenna, levels, faults
+
+Figures of that run: setup +40.4 ps (SS, ``mem_fill_data[170]`` into ``u_filldrain.fill_low[170]``;
+the ECO's worst, into ``u_issue.candidate_pick_hit``, +48.6 ps), hold +23.0 (SS) and +3.6 ps (FF),
+43,078 cells, 55.34%, power 23.34 mW, drop 0.146% (VDD) and 0.137% (VSS), coverage 100/100%,
+mutants 29 of 30 and 20 of 20 (survivor 22, ``read_dirty_old`` stuck at 1), frozen figures: 513
+cells added, 142 removed, none resized or moved, 1,321 nets routed again, ``bench_parked_wait_max``
+39 (the workload run).
+
+Release 1.2's first ECO (run 19)
+================================
 
 Run 19's release runs were made on one clean checkout (``build/`` a link to an empty folder under
 ``/var/cache``): ``make eco-pac_top views-eco-pac_top eco-scan-netlists eco-frozen FLOW_CORES=8``
