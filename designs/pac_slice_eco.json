@@ -62,7 +62,7 @@
       "+test=held_order,held_wait,held_rebuild,held_full",
       "+test=reset_core,reset_edges +seed=3",
       "+test=reset_fabric,fabric_reset_log,starve_held +seed=4",
-      "+test=reset_min,powerfail_held,held_chain",
+      "+test=reset_min,powerfail_held,held_chain,held_open",
       "+test=ahb,log_epoch,starve_stream",
       "+test=slot,flush_one_slice,workload_flush",
       "+test=powerfail +seed=5"

@@ -426,7 +426,8 @@ resets together) are the runs of the last column.
        starves W on release 1.2 before this fix; ``held_chain`` passes on release 1.1's RTL, and
        whether release 1.1 can starve a parked hit this way has not been settled.
      - ``held_chain`` (this case at the top's ports, with the stream going on after ``flush_ack``),
-       ``starve_held``, with the bound checked in every run
+       ``held_open`` (the head takes the place a rebuild frees in its own cycle), ``starve_held``,
+       with the bound checked in every run
    * - P2
      - The held-wait figure (656 cycles, checked at 700) counted fill jobs at no cycles. With a fill
        latency of 150 cycles, a hit behind eight parked misses and six queued ones completes about

@@ -326,7 +326,7 @@
    function automatic void present(source_t item);
      logic [127:0] quarter;
      logic [127:0] old_value;
-@@ -3241,6 +3314,163 @@
+@@ -3241,6 +3314,216 @@
      finish_case();
    endtask
  
@@ -487,20 +487,73 @@
 +    finish_case();
 +  endtask
 +
++  // held_open
++  // A slice's held queue is full when flush_ack rises, and a miss M to a fresh slot waits at its ingress
++  // head behind the held completions. The head is looked at only while the held queue has a free place,
++  // counting the place that a rebuild frees in its own odd cycle, so M takes the place that the first
++  // rebuild frees. With flush_ack first high in cycle E, release_held reaches the slice by cycle E + 2, so
++  // the first rebuild is granted in an odd cycle G of at most E + 3, in which M is the candidate; M parks
++  // and takes the fill engine in cycle G + 1, and its fill request is out in cycle G + 3 (plan, section
++  // Replay selection and forward progress). M's fill request therefore rises at most OPEN_FILL_LIMIT
++  // cycles after flush_ack, in one round on each slice, the rounds shifting the parity of flush_ack.
++  localparam int OPEN_FILL_LIMIT = 6;
++
++  task automatic test_held_open();
++    int ack_edge;
++    int fill_edge;
++    int edge_count;
++
++    memory_timing(10, 10, 1, 2);
++    warm_lines(0, 7, 40, 8, 16'h6f0);
++    flush();
++    for (int round = 0; round < 8; round++) begin
++      flush_latency(200 + round);
++      accepted_in_flush[round] = 0;
++      open_flush();
++      for (int index = 0; index < HELD_DEPTH; index++)
++        void'(send(random_atomic(round, 40 + index % 8, 16'h6f0, random.below(4)), 0));
++      void'(send(random_atomic(round, 20 + round, 16'h6f1 + round, 0), 0));
++      wait_sent();
++      check_held_full("held_open", round, round);
++      ack_edge = -1;
++      fill_edge = -1;
++      edge_count = 0;
++      while (fill_edge < 0 && edge_count < FLUSH_LIMIT) begin
++        after_edge();
++        edge_count++;
++        if (ack_edge < 0 && flush_ack === 1'b1)
++          ack_edge = edge_count;
++        if (ack_edge >= 0 && mem_rd_valid[round] === 1'b1)
++          fill_edge = edge_count;
++      end
++      $display("held_open round %0d, slice %0d: fill request %0d cycles after flush_ack (limit %0d)", round, round,
++               fill_edge - ack_edge, OPEN_FILL_LIMIT);
++      if (fill_edge < 0)
++        model.fail($sformatf("held_open round %0d: no fill request of slice %0d after flush_ack", round, round));
++      else if (fill_edge - ack_edge > OPEN_FILL_LIMIT)
++        model.fail($sformatf("held_open round %0d: the waiting miss's fill request came %0d cycles after flush_ack, over %0d",
++                             round, fill_edge - ack_edge, OPEN_FILL_LIMIT));
++      finish_flush(0);
++      wait_quiet();
++    end
++    flush_latency(4);
++    finish_case();
++  endtask
++
    // Settings that every case starts from
    function automatic void case_defaults(string name);
      int name_hash;
-@@ -3282,7 +3512,8 @@
+@@ -3282,7 +3565,8 @@
        "workload", "latency", "same_line", "random", "backpressure", "flush", "reset_core", "reset_fabric",
        "reset_min", "ahb", "slot", "powerfail", "evict_clean", "drain_epoch", "random_flush", "held_order",
        "held_wait", "fabric_reset_log", "reset_edges", "flush_one_slice", "held_rebuild", "held_full",
 -      "held_replay", "held_stall", "held_same_line", "log_epoch", "powerfail_held", "workload_flush":
 +      "held_replay", "held_stall", "held_same_line", "log_epoch", "powerfail_held", "workload_flush",
-+      "starve_trace", "starve_stream", "starve_held", "held_chain":
++      "starve_trace", "starve_stream", "starve_held", "held_chain", "held_open":
          return 1;
        default:
          return 0;
-@@ -3319,6 +3550,10 @@
+@@ -3319,6 +3603,11 @@
        "log_epoch": test_log_epoch();
        "powerfail_held": test_powerfail_held();
        "workload_flush": test_workload_flush();
@@ -508,10 +561,11 @@
 +      "starve_stream": test_starve_stream();
 +      "starve_held": test_starve_held();
 +      "held_chain": test_held_chain();
++      "held_open": test_held_open();
      endcase
    endtask
  
-@@ -3363,6 +3598,9 @@
+@@ -3363,6 +3652,9 @@
  
      $display("held completions left at most %0d cycles with cpl_ready high after their flush_ack (limit %0d); other completions waited at most %0d such cycles with no flush pending (limit %0d)",
               model.held_wait_max, pac_ref_model::HELD_WAIT_LIMIT, model.free_wait_max, pac_ref_model::FREE_WAIT_LIMIT);
