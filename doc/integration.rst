@@ -29,11 +29,11 @@ Release 1.2 is a functional ECO on release 1.1's routed slice. The top is not la
   are the top's GDS (the slices merged again) and its Liberty views, which carry the slices' new
   timing. The slice's LEF and the top's LEF and netlist keep release 1.1's checksums, as do the
   slice's outline, pins, grid and M6 reservation and every port budget. The top's parasitics
-  differ from release 1.1's only in their date line. The top's stand-alone SDCs differ only in the
+  come from its unchanged layout. The top's stand-alone SDCs differ only in the
   header line that names their source run, and the slice's also in the register clock pin that the
   port budgets count from, which the SDC writer picks near the mean arrival of each corner
-  (``operand[184]`` for ``operand[217]`` of one table entry). Take the whole hand-off set of release 1.2; its checksums are
-  in ``runs/r19_handoff_SHA256SUMS.txt``.
+  (``operand[184]`` for ``operand[217]`` of one table entry). Take the whole hand-off set of
+  release 1.2; its checksums are in ``runs/r20_handoff_SHA256SUMS.txt``.
 * Held-wait figure. The wait of a new-epoch request after ``flush_ack`` is stated again as 810
   counted cycles at ``FWD_DEPTH`` = 8 (interface specification, section Flush handshake), counting
   only cycles in which the slice has no fill outstanding and the request is not waiting at the port.
@@ -371,14 +371,13 @@ The workload's activity comes from a simulation without cell delays, so glitch p
 Results
 =======
 
-Release 1.2's figures come from run 19, on one clean checkout with an empty build folder: the
-ECO'd slice reached SIGNOFF PASS under ``--release`` (setup +40.5 ps, hold +23.0 and +3.6 ps, 23.33
-mW, drop 0.147% and 0.137%), and the top with the ECO'd slices reached SIGNOFF PASS in a whole run
-that was not a release run (setup +69.6 ps, hold +28.5 and +4.7 ps, 194.45 mW with the slices,
-drop 1.126% and 1.197%, DRC 0 beyond stock classes, LVS pass). Flat timing across the top and its
-eight slices gives +46.1 ps of setup (the ECO's path into the issue unit's candidate registers)
-and +3.6 ps of hold at FF, and the scan shift passes through all 35 chains. The table below is
-release 1.1's.
+Release 1.2's figures come from run 20, on one clean checkout with an empty build folder: the
+ECO'd slice and the top with the ECO'd slices reached SIGNOFF PASS under ``--release`` (slice: setup
++40.4 ps, hold +23.0 and +3.6 ps, 23.34 mW, drop 0.146% and 0.137%; top: setup +69.8 ps, hold +28.5
+and +4.7 ps, 194.56 mW with the slices, drop 1.127% and 1.197%, DRC 0 beyond stock classes, LVS
+pass). Flat timing across the top and its eight slices gives +48.6 ps of setup (the ECO's path into
+the issue unit's candidate registers) and +3.6 ps of hold at FF, and the scan shift passes through
+all 35 chains. The table below is release 1.1's.
 
 The figures below come from run 18r, the release runs of release 1.1 on a clean checkout with an
 empty build folder (commit a175eef): the sign-off runs of the routed slice and top under

@@ -114,3 +114,76 @@ Nets routed again               1,400     1,321
 What failed on the way: nothing in the ECO stage. ``make bench-eco`` was stopped once both benches
 had passed (top bench 16 of 16 and coverage passed; the slice's 12 runs passed), before its
 mutation checks ended, because the release runs repeat them.
+
+Release runs
+------------
+
+Both levels were built on one clean checkout with ``build/`` a link to an empty folder, at eight
+threads: release 1.1's slice and top to GDS on commit d283e11 (``make views-pac_slice
+views-pac_top``, whose sources no later commit changes), then on commit df45119 the ECO, its views,
+the top's GDS merged again, the scan netlists and the frozen table (``make eco-pac_slice
+views-eco-pac_slice eco-pac_top views-eco-pac_top eco-scan-netlists eco-frozen``, about 6 minutes;
+the frozen table came out equal to the committed one). Then:
+
+* ``make record-eco`` on commit 40bf8cd (record committed as 4a924b0);
+* run 20r, ``make signoff-eco-pac_slice SIGNOFF_FLAGS=--release SIGNOFF_CORES=14``: SIGNOFF PASS, 31
+  checks, 28 minutes;
+* ``make record-eco-top-power`` (the top with its slices 194.56 mW; committed as af24b7d);
+* run 20t, ``make signoff-eco-pac_top SIGNOFF_FLAGS=--release SIGNOFF_CORES=14``: SIGNOFF PASS, 32
+  checks (the record compared), 44 minutes, then the hand-off views and every own check, all
+  passing on the first try.
+
+Run 20t's mutation check passed at 19 of 20 control mutants, above its limit of 70%, but one
+survivor was new: control mutant 99, ``held_freed`` stuck at 0 in ``head_open`` of
+``u_slice4.u_issue``. Such a slice opens its ingress head only in the odd cycle after a rebuild has
+freed a place, so it completes every request and keeps every order, and a request that waits behind
+a full held queue only starts two cycles later. The testbench patch gained ``held_open`` (commit
+970a5e4): one round on each slice fills its held queue during a flush with a miss waiting at the
+ingress head, and the miss's fill request must leave at most six cycles after ``flush_ack`` (the
+first rebuild is granted by the third cycle after it, the miss parks in the next cycle and its fill
+request follows two cycles later). In the simulator it passes on the patch (5 or 6 cycles), fails
+on the mutant in all eight rounds (7 or 8 cycles) and fails on run 19's patch, whose miss parks and
+fills during the flush. Both release runs were then made again on commit 970a5e4, on the same
+layouts, by ``signoff run -j 14 --release`` on each configuration, since the make targets would
+have rebuilt the ECO from the freshly patched sources (runs 20r2 and 20t2).
+
+* run 20r2, ``signoff run -j 14 --release signoff/pac_slice_eco.toml`` on commit 970a5e4: SIGNOFF
+  PASS, 31 checks, 28 minutes; the slice's figures as in 20r, ``held_open`` 5 or 6 cycles in all
+  eight rounds;
+* run 20t2, ``signoff run -j 14 --release signoff/pac_top_eco.toml`` on commit 970a5e4: SIGNOFF PASS,
+  32 checks, 48 minutes; the top's figures as in 20t, mutants 29 of 30 and 20 of 20, with control
+  mutant 99 caught by the ``reset_min,powerfail_held,held_chain,held_open`` run (survivor 7 only,
+  the register file's request match, as before). The own checks were not run again: the layouts,
+  views and hand-off files are those of 20t.
+
+==========================================  ======================  ======================
+Figure                                      Release 1.2, run 19     Release 1.2, run 20
+==========================================  ======================  ======================
+Slice setup, SS                             +40.5 ps                +40.4 ps
+Slice hold, SS and FF                       +23.0, +3.6 ps          +23.0, +3.6 ps
+ECO's worst path in the slice, SS           +46.1 ps                +48.6 ps
+Slice cells, utilization                    42,993, 55.30%          43,078, 55.34%
+Slice power (est.)                          23.33 mW                23.34 mW
+Slice static drop, VDD and VSS              0.147, 0.137%           0.146, 0.137%
+Top setup, SS                               +69.6 ps                +69.8 ps
+Top hold, SS and FF                         +28.5, +4.7 ps          +28.5, +4.7 ps
+Top own cells                               21,960                  21,960
+Top power with slices (est.)                194.45 mW               194.56 mW
+Top static drop, VDD and VSS                1.126, 1.197%           1.127, 1.197%
+Flat timing, func SS setup / FF hold        +46.1 / +3.6 ps         +48.6 / +3.6 ps
+Forward progress, counted cycles            39 (workload), 126      39 (workload), 149
+                                            (limit 522)             (limit 622, fuller count)
+==========================================  ======================  ======================
+
+The slice's worst setup path (``mem_fill_data[170]`` into ``u_filldrain.fill_low[170]``) is not in
+the ECO's cones. The ECO's worst sign-off path runs from ``u_undo_log.readback_pending`` into
+``u_issue.candidate_pick_hit`` (+48.6 ps), and it is the worst path of flat timing across the top.
+
+The own checks on run 20t's layouts (``make signoff-eco-pac_top``): slice floorplan 11 of 11 and
+placement 15 of 15, M6 bands 5 of 5, top floorplan 35 of 35, SRAM clocks 6 of 6, grid and blockages
+equal to release 1.1's, scan shift through the slice's 4 chains and the top's 35 (SCAN SHIFT PASS,
+2 x 7,826 cycles), SLVT 0.36% (slice) and 0.02% (top), SRAM power 8 of 8, flat timing 4 of 4 (func
+SS setup +48.6, FF hold +3.6, shift SS setup +461.4 ps), spine budgets 0 of 20 groups under 50 ps
+(worst 65.2 ps), targets 8 of 8 (IR sum x 1.25 = 1.679%), stand-alone SDCs 12 of 12, hand-off 30
+files. Against run 19's hand-off, the slice's LEF and the top's LEF and netlist keep their
+checksums, which are also release 1.1's (``runs/r20_handoff_SHA256SUMS.txt``).

@@ -71,6 +71,75 @@ mutants 29 of 30 and 20 of 20 (survivor 22, ``read_dirty_old`` stuck at 1), froz
 cells added, 142 removed, none resized or moved, 1,321 nets routed again, ``bench_parked_wait_max``
 39 (the workload run).
 
+Top with the ECO'd slices, run 20t (``signoff run -j 14 --release signoff/pac_top_eco.toml``, 44 minutes)
+-----------------------------------------------------------------------------------------------------------
+
+Run by ``make signoff-eco-pac_top SIGNOFF_FLAGS=--release SIGNOFF_CORES=14`` on commit af24b7d, after
+``make record-eco-top-power``. The notes kept are the mutation check's survivors.
+
+::
+
+    signoff 1.6d: pac_top_eco (block, asap7); logs in /var/cache/pac-s10/signoff/pac_top_eco
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 26 s
+    PASS  size         2 of 2 items passed, 30 s
+    PASS  structure    7 of 7 items passed, 31 s
+    PASS  crossings    6 of 6 items passed, 57 s
+    PASS  equiv        6 of 6 items passed, 62 s
+    PASS  parasitics   3 of 3 items passed, 63 s
+    PASS  electrical   13 of 13 items passed, 64 s
+    PASS  slack        42 of 42 items passed, 65 s
+    PASS  corners      11 of 11 items passed, 65 s
+    PASS  design       14 of 14 items passed, 70 s
+    PASS  grid         7 of 7 items passed, 81 s
+    PASS  frozen       25 of 25 items passed, 82 s
+    PASS  macros       7 of 7 items passed, 542 s
+    PASS  rtl          6 of 6 items passed, 552 s
+    PASS  exceptions   3 of 3 items passed, 607 s
+    PASS  clocks       16 of 16 items passed, 607 s
+    PASS  constrained  19 of 19 items passed, 607 s
+    PASS  sdc          21 of 21 items passed, 612 s
+    PASS  bench        16 of 16 items passed, 676 s
+    PASS  lvs          7 of 7 items passed, 690 s
+    PASS  coverage     4 of 4 items passed, 801 s
+    PASS  routing      6 of 6 items passed, 884 s
+    PASS  power        4 of 4 items passed, 1109 s
+    PASS  gatesim      24 of 24 items passed, 1134 s
+    PASS  ir           2 of 2 items passed, 1248 s
+    PASS  mutants      2 of 2 items passed, 2254 s
+            note: survivor 7 (all): ../../var/cache/pac-s10/eco/src/rtl/pac_top_regfile.sv:126: the case match for 'if (request_seen) begin' inverted, in the logic of u_regfile.log_select
+            note: survivor 99 (control): ../../var/cache/pac-s10/eco/src/rtl/pac_slice_issue.sv:156: u_slice4.u_issue.held_freed stuck at 0 in 'held_space || held_freed', in the logic of u_slice4.u_issue.head_open
+    PASS  drc          3 of 3 items passed, 2660 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS pac_top_eco: 32 passed; not applicable: antenna, faults
+
+Figures of that run: setup +69.8 ps (SS), hold +28.5 (SS) and +4.7 ps (FF), 21,960 own cells,
+power 194.56 mW with the slices (own 7.854 mW), drop 1.127% (VDD) and 1.197% (VSS), coverage
+99.78/99.75%, mutants 29 of 30 and 19 of 20 (survivors 7, the register file's request match, and
+99, ``held_freed`` stuck at 0 in the ingress head's gate, which ``held_open`` was then written to
+catch), frozen 25 of 25 items against release 1.1's top, levels on the slice's run 20r.
+
+Runs 20r2 and 20t2 (``signoff run -j 14 --release`` on each ECO configuration, commit 970a5e4)
+-------------------------------------------------------------------------------------------------
+
+The same layouts with the testbench patch's ``held_open`` run. Lines that differ from 20r and 20t:
+
+::
+
+    SIGNOFF PASS pac_slice_eco: 31 passed; not applicable: antenna, levels, faults
+    PASS  mutants      2 of 2 items passed, 2231 s
+            note: survivor 7 (all): ../../var/cache/pac-s10/eco/src/rtl/pac_top_regfile.sv:126: the case match for 'if (request_seen) begin' inverted, in the logic of u_regfile.log_select
+    PASS  drc          3 of 3 items passed, 2903 s
+    SIGNOFF PASS pac_top_eco: 32 passed; not applicable: antenna, faults
+
+The first line is 20r2's verdict (28 minutes), the rest 20t2's (48 minutes), whose control mutants
+were 20 of 20 (mutant 99 caught by the run group that holds ``held_open``).
+
 Release 1.2's first ECO (run 19)
 ================================
 
