@@ -243,10 +243,11 @@ On a power failure, hold-up power must keep the block, both clocks and the contr
 through the sequence of the interface specification, section Power-fail sequence. The host stops
 offering requests and keeps ``cpl_ready`` high, completes any pending flush, then runs one more
 flush to its end, and may read the undo log. Only then may ``rst_n`` be asserted or power be
-removed. The block's own part of that flush is at most about 17 (*L* + 12) + 1,024 ``clk`` cycles,
-where *L* is the controller's fill latency, so about 3.3 us for *L* = 100 cycles. The controllers'
-own flush to the media comes on top, and reading the whole log takes about 0.5 ms (the
-specification, section Power-fail hold-up).
+removed. The block's own part of that flush is at most about max(656, 17 (*L* + 12)) + 1,024 ``clk``
+cycles, where *L* is the controller's fill latency, so about 3.3 us for *L* = 100 cycles, with write
+credits returned as fast as the drain sends beats. Slower write credits lengthen the drain, and that
+time counts with the controllers' own flush to the media, which comes on top. Reading the whole log
+takes about 0.5 ms (the specification, section Power-fail hold-up).
 
 Memory controllers
 ==================

@@ -224,15 +224,16 @@ Both credit counters are 4 bits wide and are cleared by the core reset. A contro
 is therefore at most 15. After the reset the controller returns its buffer depth as credit pulses. It
 must not return a credit earlier than 8 ``clk`` cycles after ``rst_n`` rises, since an earlier one can
 be lost while the slices are still in reset. The slice spends one read credit per fill request and one write
-credit per write beat.
+credit per write beat. A controller may return a credit in any cycle after the request or beat that
+spent it, a read credit also before its fill.
 
 A fill is two beats in request order, beat 0 first. The slice has at most one fill outstanding and asks
 only when its fill buffer is free. A write-back is two beats, beat 0 first, and no beat of another line
 comes between them. Idle cycles may separate the beats of a fill or of a write-back.
 
 A clean victim is never written back. A miss writes back its victim only when the line is dirty,
-that is when an atomic (a CAS that fails its compare included) has matched it since its last
-write-back, and the flush drain writes back only lines that hold data of the closed epoch. A line
+that is when an atomic (a CAS that fails its compare included) has written it since the read of its
+last write-back, and the flush drain writes back only lines that hold data of the closed epoch. A line
 that the drain has written back stays valid and clean, and a later miss on its slot replaces it
 without a write-back.
 
